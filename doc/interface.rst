@@ -1,10 +1,11 @@
 Interface
 =========
 
+.. default-role:: literal
+
 This is what you see at the pins and registers of the embedding gather-reduce
 engine (`nmp_top`) and of its rank partition (`nmp_rank`). It is complete
-enough to verify the block from. The internal design is in the specification
-(spec.rst).
+enough to verify the block from. The internal design is in the Specification.
 
 All times are in core clock (`clk`) cycles unless a unit is given. A transfer
 on a valid/ready interface happens at a rising `clk` edge at which both valid
@@ -445,11 +446,11 @@ quiet NaN 0x7FC00000. The order of the additions follows the DRAM schedule
 and is not specified.
 
 Tolerance. For a bag of n rows and an element whose terms are
-p_i = weight_i * x_i, let S be the sum of |p_i| and E the exact sum of the
-p_i. The result r is correct when no p_i is infinite or NaN, |E| is below the
-largest FP32 value, and
+p_i = weight_i * x_i, let S be the sum of abs(p_i) and E the exact sum of
+the p_i. The result r is correct when no p_i is infinite or NaN, abs(E) is
+below the largest FP32 value, and::
 
-   |r - E| <= (n + 3) * 2^-24 * S + (n + 3) * 2^-126.
+   abs(r - E) <= (n + 3) * 2^-24 * S + (n + 3) * 2^-126
 
 The first term covers one rounding in each of at most n + 2 additions (n - 1
 within the ranks and 3 across them) and the final rounding; the second covers

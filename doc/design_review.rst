@@ -1,0 +1,158 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by working concrete
+cases through it. Findings R1 to R14 come from that review. S1 to S6 come from
+a second reading of the fixed architecture. Each row gives the failing case,
+its severity, the fix now in the specification or the reason for none, and
+the bench run or check that covers it. Where nothing covers a case yet, the
+row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 256-element row is whole in the return buffer only about 75 cycles
+       after its first READ. Feeding whole rows would need about 6.6 row slots
+       where 64 beats give 4, so a partition reaches about 0.6 beat a cycle.
+     - Serious
+     - Beats go to the lanes in arrival order. Buffer space is reserved before
+       each READ, READs of one bag and burst offset are kept three READs
+       apart, and ``lane_feed`` holds a beat whose word is still in the loop.
+     - rows256. The assertion that no word is read while an older write to it
+       is pending is not built yet.
+   * - R2
+     - At full rate the only read-free cycles of the partial-sum memory pass
+       before the top's pull arrives, so finished bags pile up until all 16
+       IDs are held.
+     - Serious
+     - A written bit per word, drain reads in read-free and idle cycles, and
+       a wait of at most 8 cycles after which the drain takes a lane cycle.
+     - bags16, smallbags
+   * - R3
+     - Four read-add-write passes and the output reads keep the 1R1W result
+       buffer busy 80 cycles a bag, which limits small bags.
+     - Moderate
+     - The first partial is written without a read and the last one's sum
+       goes straight to the result stream, 48 cycles a bag. The bag-size
+       bounds are in the specification.
+     - smallbags
+   * - R4
+     - Row lengths that are odd multiples of 16 elements waste half a burst.
+     - Minor
+     - Row lengths in steps of 32 elements. Other values of ``ROW_LEN`` are
+       ignored.
+     - rowlen
+   * - R5
+     - A lane count between 9 and 15 still takes two cycles a beat.
+     - Minor
+     - ``LANES`` is 8 or 16.
+     - lanes8 and the default build
+   * - R6
+     - After a core reset the first ACT can reach an open bank or fall inside
+       tRFC, and a read still in the PHY is matched to a new tag.
+     - Serious
+     - Recovery waits, drops untagged data, issues PREab and REFab, then takes
+       packets. The longest reset that keeps DRAM data is stated, and no PHY
+       update may be in progress at reset.
+     - reset_core, reset_min
+   * - R7
+     - Two hot rows read every few cycles never allow a PRE, so refresh is
+       held off past the DDR5 limit.
+     - Serious
+     - When refresh is due, no READ of an unstarted row, PREab as soon as
+       tRTP and tRAS allow, and a counter that forces refresh at four owed.
+     - hotrows
+   * - R8
+     - An AXI reset, or a half-written update, changed the running
+       configuration.
+     - Serious
+     - The shadow loads only on apply, ``dispatch`` holds packets until it has
+       loaded, and an AXI reset never touches it.
+     - reset_axi, apply
+   * - R9
+     - A one-cycle event from the core, launched between two ``axi_clk``
+       edges, is never sampled.
+     - Moderate
+     - Every event into ``axi_regs`` is held until the AXI side takes it.
+     - axi_phase. The NaN event exists only with the second ECO.
+   * - R10
+     - With a point source per bump the top's drop alone is above its share of
+       the 3% limit.
+     - Moderate
+     - 2.5% for the top and 0.5% for the partition, bumps modelled as pad
+       footprints.
+     - ir, at both levels
+   * - R11
+     - All-bank refresh stalls the rank about 8% of the time, so the average
+       rate is below the target.
+     - Moderate
+     - None in the design, since the requirements ask for all-bank refresh.
+       The target binds the rate between refreshes, and the average is
+       reported beside it.
+     - workload, goals
+   * - R12
+     - The port budgets ignored derates, the SRAMs' typical-only views and
+       skew at the port registers.
+     - Minor
+     - About 470 ps inside the block for DFI paths and 380 ps for host paths.
+     - slack, sdc, clocks
+   * - R13
+     - No scan ports were left for the ``axi_clk`` chain.
+     - Minor
+     - ``scan_in[16]`` and ``scan_out[16]``.
+     - Scan shift simulation, not built yet
+   * - R14
+     - A partition at 30% SLVT leaves the top too little of the module's 28%.
+     - Minor
+     - 28% at each level, checked by a project script.
+     - SLVT script, not built yet
+   * - S1
+     - A partition that had no row of a bag kept its done flag, so a later bag
+       with the same ID could be taken before its rows there were added.
+     - Serious
+     - ``ps_release`` for each bag to all four partitions clears ``ps_done``
+       and ``ps_empty``. The ID is reused only after all four done flags are
+       low.
+     - bagreuse
+   * - S2
+     - A PRE closed a row that was half read. Refresh then waited for that row
+       without end, since it allows no ACT for unstarted rows.
+     - Serious
+     - A PRE to a bank waits while an entry that started on its open row still
+       has READs left.
+     - hotrows, and the pick-pipeline model of ``make model``
+   * - S3
+     - An apply during an open bag could deadlock, or change the row length in
+       the middle of a bag.
+     - Serious
+     - An apply is accepted only with no bag open or in flight, and then loads
+       at once. Otherwise ``ERR.APPLY_REJECT`` is set.
+     - apply
+   * - S4
+     - The shadow had no defined state after a core reset.
+     - Serious
+     - It returns to defaults that are safe for every supported DRAM. Recovery
+       and refresh run with them, and no packet is taken until firmware
+       applies.
+     - reset_core, reset_min
+   * - S5
+     - A reset asserted asynchronously reached synchronous-reset flops inside
+       their setup window.
+     - Moderate
+     - Both reset synchronizers are plain flops, so assertion and release act
+       on a clock edge. Their latency is part of the minimum reset lengths.
+     - reset_min, crossings, slack
+   * - S6
+     - The pick loop had free area for the starvation cap but no reserved
+       slack.
+     - Moderate
+     - Before RTL freeze a trial of the cap is made, and the base pick loop
+       must close with at least the slack that the trial uses.
+     - Not built yet

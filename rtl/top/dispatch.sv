@@ -1,0 +1,116 @@
+// Dispatch of packets to the ranks
+
+module dispatch (
+  input  logic             clk,
+  input  logic             reset_n,
+
+  // Configuration
+  input  logic             hold,
+  input  logic             long_rows,
+
+  // Staged packets
+  input  logic             head_valid,
+  input  logic [63:0]      head_packet,
+  output logic             head_take,
+
+  // Partition ix_ ports, through the hop registers
+  input  logic [3:0]       rank_ready,
+  output logic [3:0]       rank_valid,
+  output logic [3:0][63:0] rank_data,
+
+  // Closed bags in order, to reduce
+  output logic             closed_valid,
+  output logic [3:0]       closed_bag,
+  input  logic             closed_take,
+  input  logic [15:0]      bag_freed,
+
+  output logic             bag_id_error,
+  output logic             idle
+);
+
+  logic [3:0]       bag;
+  logic             last;
+  logic [3:0]       target;
+  logic [3:0]       needed;
+  logic             invalid_bag;
+  logic             send;
+  logic             drop;
+  logic [15:0]      bag_select;
+  logic [15:0]      open;
+  logic [15:0]      busy;
+  logic [63:0]      marker;
+
+  logic [15:0][3:0] closed_order;
+  logic [3:0]       closed_write;
+  logic [3:0]       closed_read;
+  logic [4:0]       closed_count;
+
+  // Decode the head packet
+  assign bag = head_packet[63:60];
+  assign last = head_packet[59];
+  assign target = 4'b0001 << head_packet[28:27];
+  assign needed = last ? 4'b1111 : target;
+  assign bag_select = 16'd1 << bag;
+  assign invalid_bag = long_rows && bag[3];
+
+  // Send once every rank that takes a part has room, holding a bag still in flight
+  assign send = head_valid && !hold && !invalid_bag && !busy[bag] && (needed & ~rank_ready) == 4'b0;
+  assign drop = head_valid && !hold && invalid_bag;
+  assign head_take = send || drop;
+
+  // Row to its rank, bag-end marker to the others
+  assign marker = {bag, 1'b1, 59'd0};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      rank_valid <= '0;
+    else
+      rank_valid <= send ? needed : 4'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int rank = 0; rank < 4; rank++)
+      rank_data[rank] <= target[rank] ? head_packet : marker;
+  end
+
+  // Track open and closed bags
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      open <= '0;
+      busy <= '0;
+      bag_id_error <= 1'b0;
+    end else begin
+      if (send && !last)
+        open <= open | bag_select;
+      else if (send)
+        open <= open & ~bag_select;
+      busy <= (busy & ~bag_freed) | (send && last ? bag_select : 16'd0);
+      bag_id_error <= drop;
+    end
+  end
+
+  // Keep the order of closing
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      closed_write <= '0;
+      closed_read <= '0;
+      closed_count <= '0;
+    end else begin
+      if (send && last)
+        closed_write <= closed_write + 4'd1;
+      if (closed_take)
+        closed_read <= closed_read + 4'd1;
+      closed_count <= closed_count + {4'd0, send && last} - {4'd0, closed_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send && last)
+      closed_order[closed_write] <= bag;
+  end
+
+  assign closed_valid = closed_count != 5'd0;
+  assign closed_bag = closed_order[closed_read];
+  assign idle = open == 16'd0 && busy == 16'd0;
+
+endmodule

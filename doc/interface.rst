@@ -379,12 +379,18 @@ Port               Dir   Width  Description
 `scan_out`         out   16
 ================== ===== ====== ==============================================
 
-Flow control on `ix_` and `ps_`. The ready signals cross several register
-stages, so they are permissions, not handshakes. The sender may send in any
-cycle in which it sees ready high, and the receiver takes every transfer that
-arrives with valid high. The receiver lowers ready while it has room for
+Flow control on `ix_`. `ix_ready` crosses several register stages, so it
+is a permission, not a handshake. The top may send in any cycle in which it
+sees `ix_ready` high, and the partition takes every transfer that arrives
+with `ix_valid` high. The partition lowers `ix_ready` while it has room for
 fewer than 8 more transfers, which covers the round trip of up to three
 pipeline registers each way.
+
+Flow control on `ps_`. `ps_ready` is a grant of one beat. The partition sends
+a beat only as the answer to a cycle in which it sees `ps_ready` high, at
+most one beat for each such cycle, and always with the same delay from the
+grant at its pin. The top reserves room, and a place in the result order,
+for every beat that it grants.
 
 Bag completion. A bag is finished in a partition once its bag-end marker has
 left the index queue and every beat of its rows has been added into the

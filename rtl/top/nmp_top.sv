@@ -190,12 +190,13 @@ module nmp_top (
   logic [3:0]       pull_bag;
   logic             release_valid;
   logic [3:0]       release_bag;
-  logic             partial_ready;
+  logic [3:0]       partial_ready;
   logic             result_valid;
   logic [255:0]     result_data;
   logic             result_last;
   logic [3:0]       result_bag;
-  logic [4:0]       egress_free;
+  logic [3:0]       result_position;
+  logic [5:0]       egress_position;
 
   // Configuration
   logic        apply_request;
@@ -325,11 +326,13 @@ module nmp_top (
     .idle        (dispatch_idle)
   );
 
-  // Result path
-  reduce u_reduce (
+  // Result path. Reduce books each partial beat for the cycle its ready
+  // bit comes back as ps_valid: its own register, the hops each way and the
+  // partition's input and output registers.
+  reduce #(.ROUND_TRIP(2 * HOP_DEPTH + 3)) u_reduce (
     .clk                 (clk),
     .reset_n      (core_reset_n),
-    .long_rows    (long_rows),
+    .row_bursts   (cfg_row_bursts),
     .closed_valid (closed_valid),
     .closed_bag   (closed_bag),
     .closed_take  (closed_take),
@@ -344,11 +347,12 @@ module nmp_top (
     .release_valid(release_valid),
     .release_bag  (release_bag),
     .partial_ready(partial_ready),
-    .egress_free  (egress_free),
+    .egress_position(egress_position),
     .result_valid (result_valid),
     .result_data  (result_data),
     .result_last  (result_last),
-    .result_bag   (result_bag)
+    .result_bag   (result_bag),
+    .result_position(result_position)
   );
 
   res_egress u_res_egress (
@@ -359,7 +363,8 @@ module nmp_top (
     .result_data (result_data),
     .result_last (result_last),
     .result_bag  (result_bag),
-    .free        (egress_free),
+    .result_position(result_position),
+    .position    (egress_position),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
     .res_data    (res_data),
@@ -494,7 +499,7 @@ module nmp_top (
     hop_register #(.WIDTH(11), .DEPTH(HOP_DEPTH), .RESET(1'b1)) u_pull_hop (
       .clk     (clk),
       .reset_n (core_reset_n),
-      .data_in ({pull_valid[rank], pull_bag, release_valid, release_bag, partial_ready}),
+      .data_in ({pull_valid[rank], pull_bag, release_valid, release_bag, partial_ready[rank]}),
       .data_out({ps_pull_valid[rank], ps_pull_bag[rank], ps_release_valid[rank],
                  ps_release_bag[rank], ps_ready[rank]})
     );

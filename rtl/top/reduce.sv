@@ -1,9 +1,11 @@
 // Cross-rank reduction of partial sums
 
-module reduce (
+module reduce #(
+  parameter int ROUND_TRIP = 7
+) (
   input  logic              clk,
   input  logic              reset_n,
-  input  logic              long_rows,
+  input  logic [3:0]        row_bursts,
 
   // Closed bags in order, from dispatch
   input  logic              closed_valid,
@@ -21,129 +23,258 @@ module reduce (
   output logic [3:0]        pull_bag,
   output logic              release_valid,
   output logic [3:0]        release_bag,
-  output logic              partial_ready,
+  output logic [3:0]        partial_ready,
 
-  // Result rows
-  input  logic [4:0]        egress_free,
+  // Result rows, each beat at its own egress position
+  input  logic [5:0]        egress_position,
   output logic              result_valid,
   output logic [255:0]      result_data,
   output logic              result_last,
-  output logic [3:0]        result_bag
+  output logic [3:0]        result_bag,
+  output logic [3:0]        result_position
 );
 
-  // Bag being reduced
-  logic         active;
-  logic [3:0]   bag;
-  logic [2:0]   slot;
-  logic [3:0]   rank_select;
-  logic [3:0]   remaining;
-  logic         first_partial;
-  logic         final_partial;
-  logic [4:0]   beat;
-  logic [15:0]  releasing;
+  // A ready bit raised in cycle g brings at most one beat, in cycle
+  // g + ROUND_TRIP exactly. Every decision below books the buffer ports and
+  // the egress position of that beat in advance, so beats from different
+  // ranks never need a skid buffer. A read must come after the write five
+  // cycles behind its grant, hence the lower bound.
+  localparam int REACH = ROUND_TRIP - 1;
 
-  // Arriving beat
-  logic         beat_valid;
-  logic         beat_end;
-  logic [255:0] beat_data;
-  logic [6:0]   beat_address;
+  if (ROUND_TRIP < 5) begin : gen_check
+    $error("reduce: ROUND_TRIP below 5");
+  end
+
+  // Row length
+  logic [5:0]   length;
+  logic [5:0]   final_index;
+  logic         long_rows;
+
+  // Bags in flight, oldest at bag_head
+  logic [1:0]       bag_valid;
+  logic [1:0][3:0]  bag_id;
+  logic [1:0][3:0]  bag_pending;
+  logic [1:0][3:0]  bag_first;
+  logic [1:0][3:0]  bag_rest;
+  logic [1:0][1:0]  bag_order;
+  logic [1:0]       bag_shared;
+  logic [1:0]       bag_first_done;
+  logic [1:0]       bag_rest_started;
+  logic             bag_head;
+  logic             bag_target;
+  logic [1:0]       bag_valid_next;
+  logic [1:0][3:0]  bag_cleared;
+  logic [1:0]       order_start;
+  logic [1:0]       order_last;
 
   // Bag at the head of the close order
   logic [3:0]   head_done;
   logic [3:0]   head_filled;
+  logic         head_shared;
   logic [3:0]   head_first;
   logic         start;
-  logic         advance;
-  logic [3:0]   next_rank;
+  logic         finish;
   logic [15:0]  done_any;
+  logic [15:0]  releasing;
 
-  // Pipeline
+  // First partial of a bag, copied into its slot
+  logic         copy_valid;
+  logic         copy_bag;
+  logic [3:0]   copy_rank;
+  logic [5:0]   copy_count;
+  logic [5:0]   copy_claimed;
+  logic         copy_source;
+  logic         copy_load;
+  logic         copy_owner;
+  logic         copy_grant;
+  logic         copy_fail;
+  logic         copy_retire;
+
+  // Other partials, added to the slot
+  logic [1:0]       add_valid;
+  logic [1:0]       add_bag;
+  logic [1:0][3:0]  add_rank;
+  logic [1:0]       add_reads;
+  logic [1:0]       add_writes;
+  logic [1:0]       add_lead;
+  logic [1:0][5:0]  add_base;
+  logic [1:0][5:0]  add_count;
+  logic [1:0][5:0]  add_claimed;
+  logic [1:0][5:0]  add_mark;
+  logic [1:0][5:0]  add_claimed_up;
+  logic [1:0][5:0]  add_claimed_down;
+  logic [1:0][5:0]  add_mark_up;
+  logic [1:0][5:0]  add_mark_down;
+  logic [1:0]       add_room;
+  logic [1:0]       add_order;
+  logic             add_head;
+  logic             add_target;
+  logic             add_source;
+  logic             add_load;
+  logic [3:0]       add_load_rank;
+  logic             add_load_last;
+  logic [1:0]       add_valid_next;
+  logic [1:0]       add_eligible;
+  logic [1:0]       add_grant;
+  logic [1:0]       add_fail;
+  logic [1:0]       add_arrived;
+  logic [1:0]       add_retire;
+  logic [5:0]       egress_next;
+
+  // Grants in flight, oldest at index REACH
+  logic [REACH:0]      add_flight;
+  logic [REACH:0]      add_flight_tag;
+  logic [REACH:0][3:0] add_flight_rank;
+  logic [REACH:0]      copy_flight;
+  logic [REACH:0][3:0] copy_flight_rank;
+
+  // Arriving beats
+  logic         add_arrive;
+  logic         add_tag;
+  logic [3:0]   add_select;
+  logic [255:0] add_data;
+  logic         add_end;
+  logic [6:0]   read_address;
+  logic         copy_arrive;
+  logic [3:0]   copy_select;
+  logic [255:0] copy_data;
+
+  // Copy write
+  logic         copy_write;
+  logic [6:0]   copy_address;
+  logic [255:0] copy_word;
+
+  // Add pipeline
   logic         stage1_valid;
-  logic         stage1_first;
-  logic         stage1_final;
+  logic         stage1_reads;
+  logic         stage1_writes;
   logic         stage1_end;
   logic [6:0]   stage1_address;
   logic [3:0]   stage1_bag;
+  logic [3:0]   stage1_position;
   logic [255:0] stage1_data;
   logic [255:0] read_data;
   logic [255:0] operand_partial;
   logic [255:0] operand_sum;
   logic [255:0] sum;
-  logic [4:2]   stage_valid;
-  logic [4:2]   stage_final;
-  logic [4:2]   stage_end;
+  logic [4:2]      stage_valid;
+  logic [4:2]      stage_writes;
+  logic [4:2]      stage_end;
   logic [4:2][6:0] stage_address;
   logic [4:2][3:0] stage_bag;
+  logic [4:2][3:0] stage_position;
   logic         stage5_valid;
-  logic         stage5_final;
+  logic         stage5_writes;
   logic         stage5_end;
   logic [6:0]   stage5_address;
   logic [3:0]   stage5_bag;
-  logic [2:0]   in_pipe;
+  logic [3:0]   stage5_position;
 
-  // Select the rank being pulled
-  always_comb begin
-    beat_data = '0;
-    for (int rank = 0; rank < 4; rank++) begin
-      if (rank_select[rank])
-        beat_data = beat_data | rank_data[rank];
+  // First set rank at or after start, cyclically
+  function automatic logic [3:0] pick_rank(input logic [3:0] mask, input logic [1:0] from);
+    logic [3:0] picked;
+    picked = '0;
+    for (int step = 3; step >= 0; step--) begin
+      if (mask[from + 2'(step)])
+        picked = 4'b0001 << (from + 2'(step));
     end
-  end
+    return picked;
+  endfunction
 
-  assign beat_valid = active && (rank_valid & rank_select) != 4'b0;
-  assign beat_end = active && (rank_valid & rank_last & rank_select) != 4'b0;
-  assign beat_address = long_rows ? {slot[1:0], beat} : {slot, beat[3:0]};
+  // Last set rank before start, cyclically
+  function automatic logic [1:0] last_rank(input logic [3:0] mask, input logic [1:0] from);
+    logic [1:0] found;
+    found = from - 2'd1;
+    for (int step = 0; step < 4; step++) begin
+      if (mask[from + 2'(step)])
+        found = from + 2'(step);
+    end
+    return found;
+  endfunction
 
-  // Allocate the next slot once every rank has finished the bag
+  // Result buffer word of a beat: slot by bag entry, 16 or 32 words a slot
+  function automatic logic [6:0] word_address(input logic entry, input logic [4:0] word, input logic long);
+    return long ? {1'b0, entry, word} : {2'b00, entry, word[3:0]};
+  endfunction
+
+  assign length = {row_bursts, 2'b00};
+  assign final_index = length - 6'd1;
+  assign long_rows = row_bursts > 4'd4;
+
+  // Start the next bag once every rank has finished it
   for (genvar rank = 0; rank < 4; rank++) begin : gen_head
     assign head_done[rank] = rank_done[rank][closed_bag];
     assign head_filled[rank] = !rank_empty[rank][closed_bag];
   end
 
-  assign head_first = head_filled & (~head_filled + 4'd1);
-  assign start = closed_valid && head_done == 4'b1111 && (!active || (beat_end && final_partial));
-  assign advance = beat_end && !final_partial;
-  assign next_rank = remaining & (~remaining + 4'd1);
+  assign head_shared = (head_filled & (head_filled - 4'd1)) != 4'd0;
+  assign head_first = head_shared ? pick_rank(head_filled, order_start) : 4'd0;
+  assign bag_target = bag_valid[bag_head] ? !bag_head : bag_head;
+  assign start = closed_valid && head_done == 4'b1111 && !bag_valid[bag_target];
   assign closed_take = start;
+  assign order_last = last_rank(head_filled, order_start);
 
-  // Pull one rank at a time, skipping empty ones
+  // Finish the oldest bag once all its partials are taken
+  assign finish = bag_valid[bag_head] && bag_pending[bag_head] == 4'd0;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      bag_cleared[entry] = '0;
+      if (copy_retire && copy_bag == 1'(entry))
+        bag_cleared[entry] = bag_cleared[entry] | copy_rank;
+      for (int index = 0; index < 2; index++) begin
+        if (add_retire[index] && add_bag[index] == 1'(entry))
+          bag_cleared[entry] = bag_cleared[entry] | add_rank[index];
+      end
+    end
+    bag_valid_next = bag_valid;
+    if (finish)
+      bag_valid_next[bag_head] = 1'b0;
+    if (start)
+      bag_valid_next[bag_target] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      active <= 1'b0;
-      slot <= '0;
-      beat <= '0;
+      bag_valid <= '0;
+      bag_head <= 1'b0;
+      order_start <= '0;
       pull_valid <= '0;
       release_valid <= 1'b0;
     end else begin
-      pull_valid <= start ? head_first : advance ? next_rank : 4'b0;
-      release_valid <= beat_end && final_partial;
-      if (start) begin
-        active <= 1'b1;
-        slot <= slot + 3'd1;
-      end else if (beat_end && final_partial) begin
-        active <= 1'b0;
-      end
-      if (beat_end)
-        beat <= '0;
-      else if (beat_valid)
-        beat <= beat + 5'd1;
+      bag_valid <= bag_valid_next;
+      bag_head <= bag_valid_next[bag_head] ? bag_head : !bag_head;
+      if (start)
+        order_start <= order_last + 2'd1;
+      pull_valid <= start ? head_filled : 4'd0;
+      release_valid <= finish;
     end
   end
 
   always_ff @(posedge clk) begin
-    pull_bag <= start ? closed_bag : bag;
-    release_bag <= bag;
-    if (start) begin
-      bag <= closed_bag;
-      rank_select <= head_first;
-      remaining <= head_filled & ~head_first;
-      first_partial <= 1'b1;
-      final_partial <= (head_filled & ~head_first) == 4'b0;
-    end else if (advance) begin
-      rank_select <= next_rank;
-      remaining <= remaining & ~next_rank;
-      first_partial <= 1'b0;
-      final_partial <= (remaining & ~next_rank) == 4'b0;
+    pull_bag <= closed_bag;
+    release_bag <= bag_id[bag_head];
+    for (int entry = 0; entry < 2; entry++) begin
+      if (start && bag_target == 1'(entry)) begin
+        bag_id[entry] <= closed_bag;
+        bag_pending[entry] <= head_filled;
+        bag_first[entry] <= head_first;
+        bag_rest[entry] <= head_filled & ~head_first;
+        bag_order[entry] <= order_start;
+        bag_shared[entry] <= head_shared;
+        bag_first_done[entry] <= !head_shared;
+        bag_rest_started[entry] <= 1'b0;
+      end else begin
+        bag_pending[entry] <= bag_pending[entry] & ~bag_cleared[entry];
+        if (copy_load && copy_source == 1'(entry))
+          bag_first[entry] <= '0;
+        if (add_load && add_source == 1'(entry)) begin
+          bag_rest[entry] <= bag_rest[entry] & ~add_load_rank;
+          bag_rest_started[entry] <= 1'b1;
+        end
+        if (copy_retire && copy_bag == 1'(entry))
+          bag_first_done[entry] <= 1'b1;
+      end
     end
   end
 
@@ -159,22 +290,216 @@ module reduce (
     if (!reset_n)
       releasing <= '0;
     else
-      releasing <= (releasing & ~bag_freed) | (beat_end && final_partial ? 16'd1 << bag : 16'd0);
+      releasing <= (releasing & ~bag_freed) | (finish ? 16'd1 << bag_id[bag_head] : 16'd0);
   end
 
-  // Result buffer, 256 bits by 128. A word is read at arrival and written
-  // five cycles later. The next partial's beat for the same word comes at
-  // least one whole partial later, so the loop needs no bypass.
+  // Load the first partial of the oldest bag that has one
+  assign copy_source = bag_valid[bag_head] && bag_first[bag_head] != 4'd0 ? bag_head : !bag_head;
+  assign copy_load = !copy_valid && bag_valid[copy_source] && bag_first[copy_source] != 4'd0;
+
+  // Load the other partials in bag order
+  assign add_target = add_valid[add_head] ? !add_head : add_head;
+  assign add_source = bag_valid[bag_head] && bag_rest[bag_head] != 4'd0 ? bag_head : !bag_head;
+  assign add_load = !add_valid[add_target] && bag_valid[add_source] && bag_rest[add_source] != 4'd0;
+  assign add_load_rank = pick_rank(bag_rest[add_source], bag_order[add_source]);
+  assign add_load_last = (bag_rest[add_source] & ~add_load_rank) == 4'd0;
+
+  // Grant a rank only to its oldest pulled partial, since a partition sends
+  // its partials in pull order
+  assign copy_owner = copy_bag == bag_head || (bag_pending[bag_head] & copy_rank) == 4'd0;
+
+  // Copy while no added beat writes the buffer in the same cycle. An added
+  // beat writes five cycles after it arrives and a copied beat one cycle
+  // after, so a copy grant must not follow an add grant for a middle
+  // partial by exactly four cycles.
+  assign copy_grant = copy_valid && copy_claimed < length && copy_owner &&
+                      !(add_flight[3] && add_writes[add_flight_tag[3]]);
+
+  // Add while every word to be read has been written by the partial before
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      if (!add_reads[index] || (add_lead[index] && bag_first_done[add_bag[index]]))
+        add_order[index] = 1'b1;
+      else if (add_lead[index])
+        add_order[index] = copy_valid && copy_bag == add_bag[index] && add_claimed[index] < copy_count;
+      else if (1'(index) != add_head && add_valid[add_head] && add_bag[add_head] == add_bag[index])
+        add_order[index] = add_claimed[index] < add_count[add_head];
+      else
+        add_order[index] = 1'b1;
+
+      add_eligible[index] = add_valid[index] && add_claimed[index] < length && add_order[index] &&
+                            (add_writes[index] || add_room[index]) &&
+                            (add_bag[index] == bag_head || (bag_pending[bag_head] & add_rank[index]) == 4'd0);
+    end
+    add_grant = '0;
+    if (add_eligible[add_head])
+      add_grant[add_head] = 1'b1;
+    else if (add_eligible[!add_head])
+      add_grant[!add_head] = 1'b1;
+  end
+
+  // Track grants until their beats are due
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      partial_ready <= '0;
+      add_flight <= '0;
+      add_flight_rank <= '0;
+      copy_flight <= '0;
+      copy_flight_rank <= '0;
+    end else begin
+      partial_ready <= (add_grant[0] ? add_rank[0] : 4'd0) | (add_grant[1] ? add_rank[1] : 4'd0) |
+                       (copy_grant ? copy_rank : 4'd0);
+      add_flight <= {add_flight[REACH-1:0], add_grant != 2'd0};
+      add_flight_rank <= {add_flight_rank[REACH-1:0], add_grant[1] ? add_rank[1] : add_grant[0] ? add_rank[0] : 4'd0};
+      copy_flight <= {copy_flight[REACH-1:0], copy_grant};
+      copy_flight_rank <= {copy_flight_rank[REACH-1:0], copy_grant ? copy_rank : 4'd0};
+    end
+  end
+
+  always_ff @(posedge clk)
+    add_flight_tag <= {add_flight_tag[REACH-1:0], add_grant[1]};
+
+  // Take the beats that the grants brought
+  assign add_select = rank_valid & add_flight_rank[REACH];
+  assign add_arrive = add_select != 4'd0;
+  assign add_tag = add_flight_tag[REACH];
+  assign add_end = (rank_last & add_select) != 4'd0;
+  assign copy_select = rank_valid & copy_flight_rank[REACH];
+  assign copy_arrive = copy_select != 4'd0;
+
+  always_comb begin
+    add_data = '0;
+    copy_data = '0;
+    for (int rank = 0; rank < 4; rank++) begin
+      if (add_select[rank])
+        add_data = add_data | rank_data[rank];
+      if (copy_select[rank])
+        copy_data = copy_data | rank_data[rank];
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : gen_add_count
+    assign add_claimed_up[index] = add_claimed[index] + 6'd1;
+    assign add_claimed_down[index] = add_claimed[index] - 6'd1;
+    assign add_mark_up[index] = add_mark[index] + 6'd1;
+    assign add_mark_down[index] = add_mark[index] - 6'd1;
+    assign add_arrived[index] = add_arrive && add_tag == 1'(index);
+    assign add_fail[index] = add_flight[REACH] && !add_arrive && add_tag == 1'(index);
+    assign add_retire[index] = add_arrived[index] && add_count[index] == final_index;
+  end
+
+  assign copy_fail = copy_flight[REACH] && !copy_arrive;
+  assign copy_retire = copy_arrive && copy_count == final_index;
+
+  // Update the copied partial
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      copy_valid <= 1'b0;
+    else if (copy_load)
+      copy_valid <= 1'b1;
+    else if (copy_retire)
+      copy_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_load) begin
+      copy_bag <= copy_source;
+      copy_rank <= bag_first[copy_source];
+      copy_count <= '0;
+      copy_claimed <= '0;
+    end else begin
+      copy_count <= copy_count + 6'(copy_arrive);
+      if (copy_grant && !copy_fail)
+        copy_claimed <= copy_claimed + 6'd1;
+      else if (!copy_grant && copy_fail)
+        copy_claimed <= copy_claimed - 6'd1;
+    end
+  end
+
+  // Update the added partials, the older one at add_head
+  always_comb begin
+    add_valid_next = add_valid & ~add_retire;
+    if (add_load)
+      add_valid_next[add_target] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      add_valid <= '0;
+      add_head <= 1'b0;
+      egress_next <= '0;
+    end else begin
+      add_valid <= add_valid_next;
+      add_head <= add_valid_next[add_head] ? add_head : !add_head;
+      if (add_load && add_load_last)
+        egress_next <= egress_next + length;
+    end
+  end
+
+  // Book an egress position only while it is less than 16 ahead of the
+  // egress head. The check is registered, so it allows for one more grant
+  // since.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (add_load && add_target == 1'(index))
+        add_room[index] <= 6'(egress_next - egress_position) < 6'd15;
+      else
+        add_room[index] <= 6'(add_mark[index] - egress_position) < 6'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (add_load && add_target == 1'(index)) begin
+        add_bag[index] <= add_source;
+        add_rank[index] <= add_load_rank;
+        add_reads[index] <= bag_shared[add_source];
+        add_writes[index] <= !add_load_last;
+        add_lead[index] <= !bag_rest_started[add_source] && bag_shared[add_source];
+        add_base[index] <= egress_next;
+        add_count[index] <= '0;
+        add_claimed[index] <= '0;
+        add_mark[index] <= egress_next;
+      end else begin
+        add_count[index] <= add_count[index] + 6'(add_arrived[index]);
+        if (add_grant[index] && !add_fail[index]) begin
+          add_claimed[index] <= add_claimed_up[index];
+          add_mark[index] <= add_mark_up[index];
+        end else if (!add_grant[index] && add_fail[index]) begin
+          add_claimed[index] <= add_claimed_down[index];
+          add_mark[index] <= add_mark_down[index];
+        end
+      end
+    end
+  end
+
+  // Result buffer, 256 bits by 128. Copied beats and added middle beats
+  // share the write port, so at most one of them writes in a cycle.
+  assign read_address = word_address(add_bag[add_tag], add_count[add_tag][4:0], long_rows);
+
   for (genvar part = 0; part < 4; part++) begin : gen_result
     rf_1r1w_128x64 u_buffer (
       .clk          (clk),
-      .read_enable  (beat_valid && !first_partial),
-      .read_address (beat_address),
+      .read_enable  (add_arrive && add_reads[add_tag]),
+      .read_address (read_address),
       .read_data    (read_data[64*part +: 64]),
-      .write_enable (stage5_valid && !stage5_final),
-      .write_address(stage5_address),
-      .write_data   (sum[64*part +: 64])
+      .write_enable (copy_write || (stage5_valid && stage5_writes)),
+      .write_address(copy_write ? copy_address : stage5_address),
+      .write_data   (copy_write ? copy_word[64*part +: 64] : sum[64*part +: 64])
     );
+  end
+
+  // Copy: the first partial goes to its slot a cycle after it arrives
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      copy_write <= 1'b0;
+    else
+      copy_write <= copy_arrive;
+  end
+
+  always_ff @(posedge clk) begin
+    copy_address <= word_address(copy_bag, copy_count[4:0], long_rows);
+    copy_word <= copy_data;
   end
 
   // Stage 1: beat and result word
@@ -182,23 +507,24 @@ module reduce (
     if (!reset_n)
       stage1_valid <= 1'b0;
     else
-      stage1_valid <= beat_valid;
+      stage1_valid <= add_arrive;
   end
 
   always_ff @(posedge clk) begin
-    stage1_data <= beat_data;
-    stage1_first <= first_partial;
-    stage1_final <= final_partial;
-    stage1_end <= beat_end;
-    stage1_address <= beat_address;
-    stage1_bag <= bag;
+    stage1_data <= add_data;
+    stage1_reads <= add_reads[add_tag];
+    stage1_writes <= add_writes[add_tag];
+    stage1_end <= add_end;
+    stage1_address <= read_address;
+    stage1_bag <= bag_id[add_bag[add_tag]];
+    stage1_position <= add_base[add_tag][3:0] + add_count[add_tag][3:0];
   end
 
-  // Stage 2: operands. The first partial adds to -0, which leaves every
-  // value unchanged, so that it is written without a read.
+  // Stage 2: operands. A bag with one partial adds it to -0, which leaves
+  // every value unchanged.
   always_ff @(posedge clk) begin
     operand_partial <= stage1_data;
-    operand_sum <= stage1_first ? {8{32'h8000_0000}} : read_data;
+    operand_sum <= stage1_reads ? read_data : {8{32'h8000_0000}};
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
@@ -222,32 +548,23 @@ module reduce (
   end
 
   always_ff @(posedge clk) begin
-    stage_final <= {stage_final[3:2], stage1_final};
+    stage_writes <= {stage_writes[3:2], stage1_writes};
     stage_end <= {stage_end[3:2], stage1_end};
     stage_address <= {stage_address[3:2], stage1_address};
     stage_bag <= {stage_bag[3:2], stage1_bag};
-    stage5_final <= stage_final[4];
+    stage_position <= {stage_position[3:2], stage1_position};
+    stage5_writes <= stage_writes[4];
     stage5_end <= stage_end[4];
     stage5_address <= stage_address[4];
     stage5_bag <= stage_bag[4];
+    stage5_position <= stage_position[4];
   end
 
   // Stage 5: sum back to the slot, or the last partial's sum to egress
-  assign result_valid = stage5_valid && stage5_final;
+  assign result_valid = stage5_valid && !stage5_writes;
   assign result_data = sum;
   assign result_last = stage5_end;
   assign result_bag = stage5_bag;
-
-  // Permit partials while egress has room for the beats in the pipeline and
-  // the 8 that the ps_ round trip may still bring
-  assign in_pipe = 3'(beat_valid) + 3'(stage1_valid) + 3'(stage_valid[2]) + 3'(stage_valid[3]) +
-                   3'(stage_valid[4]) + 3'(stage5_valid);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      partial_ready <= 1'b0;
-    else
-      partial_ready <= egress_free >= 5'd8 + {2'd0, in_pipe};
-  end
+  assign result_position = stage5_position;
 
 endmodule

@@ -5,12 +5,13 @@ module res_egress (
   input  logic         reset_n,
   input  logic         test_mode,
 
-  // Result rows from reduce
+  // Result rows from reduce, each beat at its own position
   input  logic         result_valid,
   input  logic [255:0] result_data,
   input  logic         result_last,
   input  logic [3:0]   result_bag,
-  output logic [4:0]   free,
+  input  logic [3:0]   result_position,
+  output logic [5:0]   position,
 
   // Host stream
   output logic         res_valid,
@@ -20,26 +21,31 @@ module res_egress (
   output logic [3:0]   res_bag
 );
 
-  // Sixteen entries hold the 8 beats that the ps_ round trip may still
-  // bring and the 6 in the reduce pipeline, so a last partial streams at
-  // full rate while the host takes every beat.
+  // Reduce may finish the beats of one row while the last beats of the row
+  // before are still due, so each beat is written at the position reduce
+  // booked for it and leaves in position order. Reduce books a position
+  // only while it is less than DEPTH ahead of the head.
   localparam int DEPTH = 16;
 
-  logic [260:0]            entry [DEPTH];
-  logic [3:0]              write_pointer;
-  logic [3:0]              read_pointer;
-  logic [4:0]              count;
-  logic                    take;
-  logic                    pop;
+  logic [260:0]     entry [DEPTH];
+  logic [DEPTH-1:0] full;
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] emptied;
+  logic [3:0]       head;
+  logic             take;
+  logic             pop;
 
   // Store each entry on its own gated clock, written only when it fills
   for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
     logic         gated_clk;
     logic [260:0] stored;
 
+    assign filled[index] = result_valid && result_position == 4'(index);
+    assign emptied[index] = pop && head == 4'(index);
+
     clock_gate u_gate (
       .clk      (clk),
-      .enable   (result_valid && write_pointer == 4'(index)),
+      .enable   (filled[index]),
       .test_mode(test_mode),
       .gated_clk(gated_clk)
     );
@@ -51,35 +57,31 @@ module res_egress (
   end
 
   // Move the head to the port register whenever that register is free
+  assign head = position[3:0];
   assign take = !res_valid || res_ready;
-  assign pop = take && count != 5'd0;
+  assign pop = take && full[head];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      full <= '0;
+      position <= '0;
       res_valid <= 1'b0;
       res_last <= 1'b0;
       res_bag <= '0;
     end else begin
-      if (result_valid)
-        write_pointer <= write_pointer + 4'd1;
+      full <= (full & ~emptied) | filled;
       if (pop)
-        read_pointer <= read_pointer + 4'd1;
-      count <= count + {4'd0, result_valid} - {4'd0, pop};
+        position <= position + 6'd1;
       if (take)
-        res_valid <= count != 5'd0;
+        res_valid <= full[head];
       if (pop)
-        {res_last, res_bag} <= entry[read_pointer][260:256];
+        {res_last, res_bag} <= entry[head][260:256];
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop)
-      res_data <= entry[read_pointer][255:0];
+      res_data <= entry[head][255:0];
   end
-
-  assign free = 5'(DEPTH) - count;
 
 endmodule

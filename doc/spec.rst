@@ -657,7 +657,16 @@ scan targets.
 Scheduler model-checking results
 --------------------------------
 
-The Murphi models' results are added here once they have run.
+Two Murphi models, one of the DDR5 command protocol and one of the pick
+pipeline cycle by cycle, were run before the scheduler's RTL at two bank
+groups of two banks and a window of two and three entries. They confirmed
+that the precharge lock and the hold on unstarted rows during a refresh drain
+are both needed, found four handshake races around PHY updates, controller
+updates and reset that the RTL now avoids, and showed that the bag and offset
+separation must be counted in cycles (6, three READ slots) rather than in READ
+commands, which deadlocks a lone bag. The document Scheduler model checking
+gives the runs, the decisions, what the models leave out and the bench
+scenarios taken from them.
 
 ECOs designed in
 ----------------

@@ -1,0 +1,96 @@
+# Partition macro placement
+
+# Find the macros by their masters, in name order
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc macros_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set index_queue [macros_of fakeram_256x64]
+set return_buffer [macros_of fakeregfile_64x64]
+set partial_sums [macros_of fakeregfile_128x64]
+puts "Macros: [llength $index_queue] index queue, [llength $return_buffer] return buffer, [llength $partial_sums] partial sums"
+
+# Read the core box and the macro sizes
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+lassign [size_of fakeram_256x64] queue_width queue_height
+lassign [size_of fakeregfile_64x64] buffer_width buffer_height
+lassign [size_of fakeregfile_128x64] sum_width sum_height
+
+# Place one macro on the site grid
+# Every macro has its pins on the left edge, so MY turns them east.
+proc place_at {name x y orientation} {
+  set x [expr {0.054 * ceil($x / 0.054 - 1e-6)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  return $x
+}
+
+# Index queue in the north-west corner, under the ix_ pins
+# The two macros face each other across a channel that holds their
+# read and write logic and the hold buffers on their inputs.
+set queue_channel 14.0
+set queue_y [expr {$core_y1 - $queue_height}]
+place_at [lindex $index_queue 0] $core_x0 $queue_y MY
+place_at [lindex $index_queue 1] [expr {$core_x0 + $queue_width + $queue_channel}] $queue_y R0
+set west_strip [expr {2 * $queue_width + $queue_channel + 2.0}]
+
+# Partial sums in two columns of four, pins toward the lanes
+# The west column faces east and the east column, flush with the core
+# edge, faces west. Both stand against the north edge, away from the
+# return buffer. The macros block M1 to M4 and the partition routes
+# east-west only on M2 and M4, so the west column leaves 18-row gaps
+# under its lower three macros for the wires between the scheduler and
+# the lanes. The top two macros abut, since the index queue closes that
+# gap from the west anyway. The east column keeps the same rows, so both
+# halves of the lanes see the same wires.
+set column_gap [expr {18 * 0.270}]
+set column_y [expr {$core_y1 - 4 * $sum_height - 2 * $column_gap}]
+set column_rows {}
+foreach row {0 1 2 3} {
+  lappend column_rows [expr {$column_y + $row * $sum_height + min($row, 2) * $column_gap}]
+}
+set west_x [expr {$core_x0 + $west_strip}]
+set east_x [expr {0.054 * floor(($core_x1 - $sum_width) / 0.054)}]
+foreach name [lrange $partial_sums 0 3] y $column_rows {
+  place_at $name $west_x $y MY
+}
+foreach name [lrange $partial_sums 4 7] y $column_rows {
+  place_at $name $east_x $y R0
+}
+
+# Keep cells out of the west column's gaps, which are for wires
+foreach y [lrange $column_rows 0 1] {
+  set gap_y [expr {$y + $sum_height}]
+  set blockage [odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round($gap_y * $dbu)}] \
+    [expr {round(($west_x + $sum_width) * $dbu)}] [expr {round(($gap_y + $column_gap) * $dbu)}]]
+  $blockage setSoft
+}
+
+# Return buffer at the south edge, over the read-data pins
+# Each pair faces across a channel that holds its write and read
+# logic, and the pairs stand back to back in the middle of the lanes,
+# so that the gaps to the columns stay wide enough to route.
+set buffer_channel 10.0
+set group_width [expr {4 * $buffer_width + 2 * $buffer_channel}]
+set lanes_x0 [expr {$west_x + $sum_width}]
+set lanes_x1 $east_x
+set x [expr {($lanes_x0 + $lanes_x1 - $group_width) / 2}]
+set x [place_at [lindex $return_buffer 0] $x $core_y0 MY]
+set x [place_at [lindex $return_buffer 1] [expr {$x + $buffer_width + $buffer_channel}] $core_y0 R0]
+set x [place_at [lindex $return_buffer 2] [expr {$x + $buffer_width}] $core_y0 MY]
+place_at [lindex $return_buffer 3] [expr {$x + $buffer_width + $buffer_channel}] $core_y0 R0

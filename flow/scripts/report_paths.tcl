@@ -1,0 +1,58 @@
+# Timing of a saved stage
+
+# Load the stage and estimate its wires
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb $stage.sdc
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set out $::env(REPORT_DIR)
+file mkdir $out
+
+# Summarize setup and hold
+set summary [open $out/$stage.summary.txt w]
+puts $summary [format "stage %s, corner %s" $stage $::env(CORNERS)]
+puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $summary [format "hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set used 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+puts $summary [format "cells %d (%.1f%% SLVT), utilization %.1f%% of %.0f um2 core" $cells \
+  [expr {100.0 * $slvt / $cells}] [expr {100.0 * $used / $core_area}] $core_area]
+close $summary
+
+# List the worst endpoints with the logic levels of their paths
+set table [open $out/$stage.endpoints.txt w]
+puts $table [format "%8s %6s  %-60s %s" slack levels startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -sort_by_slack] {
+  set levels -1
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] eq "output"} { incr levels }
+  }
+  puts $table [format "%8.1f %6d  %-60s %s" [sta::time_sta_ui [$path_end slack]] $levels \
+    [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+}
+close $table
+
+# Write the worst paths in full
+report_checks -path_delay max -group_path_count 12 -fields {slew cap fanout} -digits 1 > $out/$stage.paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$stage.hold.txt
+puts [read [open $out/$stage.summary.txt]]

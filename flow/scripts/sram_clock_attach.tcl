@@ -1,0 +1,96 @@
+# SRAM clock pins on the register tree
+
+# Find the leaf buffers of the free-running tree
+# A leaf buffer drives register clock pins. Those behind a clock gate
+# are left out, since the SRAMs run on the ungated clock.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc behind_gate {inst} {
+  while {$inst ne ""} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return 0 }
+    set inst [driver_of $input]
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set buffer [driver_of [[$inst findITerm CLK] getNet]]
+  if {$buffer eq "" || [dict exists $leaves [$buffer getName]]} continue
+  if {![string match BUF* [[$buffer getMaster] getName]] || [behind_gate $buffer]} continue
+  set box [$buffer getBBox]
+  dict set leaves [$buffer getName] [list $buffer [$box xCenter] [$box yCenter]]
+}
+puts "SRAM clocks: [dict size $leaves] free-running leaf buffers"
+
+# Give each SRAM a clock buffer beside its pins, as a sibling of the
+# nearest leaf buffer
+# The new buffer copies that leaf's cell and input net, so the SRAM is
+# clocked at the registers' depth, and no leaf carries the macro's
+# heavy clock pins.
+set macros [lsort -unique [lmap iterm $::sram_clock_pins { [$iterm getInst] getName }]]
+foreach macro_name $macros {
+  set macro [$block findInst $macro_name]
+  set pins {}
+  foreach iterm $::sram_clock_pins {
+    if {[[$iterm getInst] getName] eq $macro_name} { lappend pins $iterm }
+  }
+  lassign [[lindex $pins 0] getAvgXY] found x y
+
+  set best ""
+  set best_distance 1e30
+  dict for {name leaf} $leaves {
+    lassign $leaf buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+
+  set clock_buffer [odb::dbInst_create $block [$best getMaster] "${macro_name}_clock_buffer"]
+  set clock_net [odb::dbNet_create $block "${macro_name}_clock"]
+  $clock_net setSigType CLOCK
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clock_buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  foreach iterm [$clock_buffer getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $clock_net }
+  }
+  foreach iterm $pins {
+    $iterm connect $clock_net
+  }
+
+  # Put the buffer just off the pin edge; detailed placement legalizes it
+  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  $clock_buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
+  $clock_buffer setPlacementStatus PLACED
+  puts [format "SRAM clocks: %s on a copy of %s, %.1f um away" $macro_name [$best getName] \
+    [expr {$best_distance / $dbu}]]
+}
+
+# Read the constraints again against the built tree
+# Port delays then count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(RANK_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,103 @@
+# nmp_top clock tree finishing
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the leaf nets of the tree below a net, with their drivers' centres
+# A leaf drives register clock pins. Clock buffers and inverters are
+# followed down, clock gates are not, since they start a gated branch.
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver_box ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_box [[$iterm getInst] getBBox]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CLKBUF|HB)} $master]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && $driver_box ne ""} {
+        dict set leaves [$net getName] [list $net [$driver_box xCenter] [$driver_box yCenter]]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on the nearest leaf below its old net
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  dict for {name leaf} [tree_leaves [$block findNet $net_name]] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best [$block findNet $net_name]
+  }
+  $iterm connect $best
+  puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Measure the mean clock arrival at the registers of one clock, at the
+# slow corner
+proc mean_latency {clock} {
+  mean_clock_arrival $clock WC
+}
+
+# Delay the s_axi_aclk root until its registers meet the clk mean
+# The AXI tree has a few hundred sinks against the core tree's thousands,
+# so it comes out shorter, and paths between the domains would pay the
+# difference as skew.
+set axi_net [[$block findBTerm s_axi_aclk] getNet]
+set port_box [[$block findBTerm s_axi_aclk] getBBox]
+set core_latency [mean_latency clk]
+set added 0
+set step 0.0
+while {$added < 24 && [mean_latency axi_clk] < $core_latency - $step / 2} {
+  set before [mean_latency axi_clk]
+  set name axi_clock_delay_$added
+  insert_buffer -net [get_nets [$axi_net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name $name -net_name ${name}_out \
+    -location [list [expr {[$port_box xMax] / double($dbu) + 2}] [expr {[$port_box yMin] / double($dbu)}]]
+  incr added
+  estimate_parasitics -placement
+  set step [expr {[mean_latency axi_clk] - $before}]
+}
+puts [format "Clock tree: clk registers at %.1f ps, s_axi_aclk registers at %.1f ps, %d delay buffers" \
+  $core_latency [mean_latency axi_clk] $added]
+
+# Report the latency spread with the partitions' internal latency
+# The tree builder balances each partition's clock pin by the internal
+# latency of its timing view, so its registers sit among the top's.
+report_clock_latency -include_internal_latency
+
+# Repair setup and hold at both corners
+# Every port path pays the 5% derates on both sides of a clock tree that
+# is as long as the partitions' internal latency, and needs a few hold
+# buffers, more than the repair allows by default.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose

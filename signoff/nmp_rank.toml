@@ -1,0 +1,66 @@
+# Rank partition, hardened once and placed four times
+include = "signoff/nmp_rank.limits.toml"
+design = "designs/nmp_rank.json"
+patience = 2
+
+[files]
+synth = "build/nmp_rank/synth/nmp_rank.v"
+def = "build/nmp_rank/final/nmp_rank.def"
+gds = "build/nmp_rank/final/nmp_rank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nmp_rank/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/nmp_rank/scan_shift.sdc"]
+
+# Port budgets from the top's floorplan: DFI is the specification's; the
+# top's side of every other path is one register, its logic and a short hop.
+[[timing.port]]
+name = ["dfi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ix_*", "ps_*", "cfg_*", "st_*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"

@@ -49,6 +49,12 @@ export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Keep the macro halos small
+# The kit's 10 um halo turns into soft blockages along the partitions' top
+# edges and in the channels, which halves the free area of the north band
+# and doubles its density.
+export MACRO_PLACE_HALO = 2 2
+
 # Power grid
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 

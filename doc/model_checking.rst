@@ -16,10 +16,11 @@ the data in flight. The PHY raises and ends updates on its own.
 
 ``model/murphi/pick.m`` is the pick pipeline cycle by cycle, as the RTL builds
 it: registered ready bits per entry and command, the pick (oldest ready READ,
-then ACT, then PRE), the kill of next-cycle ready bits by this cycle's command,
-the bank table with its counters, bank-group and four-activate timers, the
-bag and offset history, and the refresh sequencer. A reference DRAM beside it
-checks every command against the rules in cycles.
+then ACT, then PRE, then the close of a bank that no entry wants), the kill of
+next-cycle ready bits by this cycle's command, the bank table with its
+counters, bank-group and four-activate timers, the bag and offset history,
+the choice of a row's first offset, and the refresh sequencer. A reference
+DRAM beside it checks every command against the rules in cycles.
 
 Both check ownership (a READ goes to a bank open to its row, ACT only to a
 closed bank, a started row stays open), data (every burst of every row is read
@@ -39,7 +40,9 @@ Runs on this machine with two verifier threads, from the commands under
 ============ ======================= ========== ========== ========
 Model        Configuration           States     Time       Result
 ============ ======================= ========== ========== ========
-pick.m       as written              1,218,985  48 s       pass
+pick.m       as written              3,009,032  225 s      pass
+pick.m       without the close and   1,218,985  48 s       pass
+             the first-offset choice
 protocol.m   as written (2 rows in   5,612,158  103 s      pass
              the window)
 protocol.m   3 rows in the window    >14 M      >275 s     cut
@@ -58,7 +61,16 @@ pick.m, ``DRAIN_HOLDS_UNSTARTED``   entry ready in the PREab cycle       45,384
 false
 protocol.m, ``RESET_IN_UPDATE``     none                                 5,615,703
 true
+pick.m, close a bank that an entry  tRTP                                 3,449
+wants
+pick.m, close the same bank twice   PRE to a closed bank                 10,980
+in a row
+pick.m, first offset without the    bag and offset separation            237,656
+history
 =================================== ==================================== =========
+
+The last three are edits of one line of ``pick.m`` that remove part of a rule
+added with the close and the first-offset choice.
 
 What the models found
 ---------------------
@@ -143,6 +155,18 @@ PREab with no bank open                        Skipped; REFab follows once tRP o
                                                has passed
 After tRFC                                     One idle cycle before the first entry command,
                                                and straight to the drain if a refresh is owed
+Closing an unused bank                         A bank is precharged once no entry and no row in
+                                               the intake register is on it and tRAS and tRTP
+                                               allow. The bank is chosen a cycle ahead (the
+                                               lowest such bank) and the PRE goes out only in a
+                                               cycle with no READ, ACT or PRE ready, so no kill
+                                               of ready bits is needed. Not while refresh
+                                               drains
+First offset of a row                          A row that has not read yet starts at offset 0,
+                                               1 or 2, the first that the last two READs leave
+                                               free for its bag, and reads round to the offset
+                                               before it. Rows of one bag then need not wait
+                                               for offset 0 in turn
 Refresh interval counter                       Starts at the post-reset REFab
 PHY update grant                               At least 6 cycles after commands stop, then once
                                                ``reads_outstanding`` is low, and never with a
@@ -166,7 +190,11 @@ What the models leave out
 
 ``pick.m`` has one bag, ``tag_room`` always high, no PHY or controller
 updates, and refresh falling due at any cycle with at most one owed (any
-interval, so shorter than the real one). ``protocol.m`` holds two rows in its
+interval, so shorter than the real one). It lets the scheduler choose any
+qualifying bank to close, or none, but only in cycles in which no row
+arrives, to keep the run under five minutes, so a close chosen in the cycle
+in which a row enters for the same bank is covered by the unit testbench
+alone. ``protocol.m`` holds two rows in its
 window because three ran past five minutes (over 14 million states, unfinished),
 abstracts tCCD, tRRD and tFAW away (``pick.m`` has them), allows one core reset
 and one PHY update per run, lets the scheduler choose any legal command, and
@@ -215,23 +243,27 @@ Reset mid-traffic         Core reset with rows open and READs in flight, and   P
 Scheduler RTL
 -------------
 
-The RTL follows ``pick.m`` cycle for cycle. ``sched`` holds these modules:
+The RTL follows ``pick.m`` cycle for cycle. It closes the lowest bank that
+qualifies, where the model lets the scheduler choose any such bank or none. ``sched`` holds these modules:
 
 ===================== =========================================================
 Module                Contents
 ===================== =========================================================
 ``sched_window``      Intake register, 16 entries (fields behind one clock gate
-                      each), class (hit, miss, closed), started flag and burst
-                      offset per entry, and the age, same-bank and same-row
-                      relation of every pair of entries (120 bits each)
+                      each), class (hit, miss, closed), started and reading
+                      flags, burst offset and first offset per entry, and the
+                      age, same-bank and same-row relation of every pair of
+                      entries (120 bits each)
 ``sched_bank_table``  Open flag, row (behind one clock gate per bank) and two
-                      counters per bank: tRCD or tRP, and tRAS or tRTP
+                      counters per bank: tRCD or tRP, and tRAS or tRTP; the
+                      bank to close next
 ``sched_timers``      tCCD_S, tCCD_L and tRRD per bank group, four tFAW slots,
                       and the last two READs' bag and offset
 ``sched_ready``       Ready bits per entry and command, registered, with the
-                      kill by this cycle's command
-``sched_pick``        Oldest ready READ, then ACT, then PRE (the place for the
-                      starvation cap)
+                      kill by this cycle's command; first offset of rows that
+                      have not read
+``sched_pick``        Oldest ready READ, then ACT, then PRE, then the close (the
+                      place for the starvation cap)
 ``sched_refresh``     Reset recovery, refresh drain and sequence, owed count,
                       and the init, controller-update and PHY-update handshakes
 ===================== =========================================================
@@ -258,19 +290,25 @@ Checks run:
 =============================================== ===================================
 Check                                           Result
 =============================================== ===================================
-``verilator --lint-only -Wall`` (sched, with a  clean
-stub of the ICG cell; dfi_cmd)
-Yosys ``read_slang``, ``synth``                 sched 22,751 generic cells,
+``verilator --lint-only -Wall`` on the whole    no warning from the RTL (the
+partition with the kit's ICG model              remaining ones come from the kit
+                                                model and the package read twice)
+Yosys ``read_slang``, ``synth``                 sched 24,827 generic cells,
                                                 dfi_cmd 396
-Synthesis on ASAP7 SS, RVT and LVT cells,       14,239 cells, 2,586 registers,
-952 ps                                          1,704 um2; worst slack 113 ps
-                                                (pick to bank-table counters);
-                                                ready loop 199 ps; layout
-                                                estimate 683 ps
+Synthesis on ASAP7 SS, RVT and LVT cells,       15,607 cells, 2,640 registers,
+952 ps                                          1,825 um2; pick to bank-table
+                                                counters 120 ps of slack (113 ps
+                                                before the close and the first
+                                                offset); ready loop 225 ps; worst
+                                                slack 98 ps, from the ``rst_n``
+                                                port with its 150 ps input delay;
+                                                layout estimate 684 ps
 Unit testbench, 7 scenarios, seeds 1 to 8,      all pass
-default timing
-Same with short timing (seeds 11 to 13) and     all pass
-with every timing field zero
+default timing and DDR5-8400 timing
+Same with short timing (seeds 11 to 13), with   all pass
+every timing field zero, and with bags of 16
+consecutive rows at DDR5-8400 timing (seeds 1
+to 4)
 Same in four-state simulation, seed 1, and a    all pass, no unknown control
 four-state reset check                          output after reset
 =============================================== ===================================
@@ -284,37 +322,70 @@ scenarios are random rows, a lone bag, two hot rows across several refreshes,
 conflicts on one bank with 8-burst rows, PHY and controller updates under
 traffic, streaming rows, and a core reset in mid-traffic.
 
-Throughput falls short of one beat a cycle
-------------------------------------------
+Throughput
+----------
 
-Streaming rows of 4 bursts, each to a new row of a random bank, with default
-timing, measured over 2,000 cycles in the unit testbench:
+The target is 0.5 READs a cycle (one 32-byte beat a cycle) between refreshes.
+The figures below come from the ``streaming`` scenario of the unit testbench
+with DDR5-8400 timing (tRCD 17, tRP 17, tRAS 34, tRTP 8, tCCD_S 2, tCCD_L 6,
+tRRD_S 2, tRRD_L 6, tFAW 10, tRL 24, tRDEN 22, tRFC 310, tREFI 4,095 cycles).
+The stream is rows of 4 bursts (128 elements), each to a random DRAM row,
+with 29 usable tags (three of the 32 kept free), each freed tRL + 2 to
+tRL + 14 cycles after its READ. READs are counted over 2,000 cycles that start
+tRFC + 200 cycles after a REFab on the bus, so no refresh falls inside.
+Rows rotate evenly over bank groups and banks (rotating) or take both at
+random (random), and either consecutive rows take the 16 bags in turn or runs
+of 16 consecutive rows share one bag, which is close to the workload's bags of
+64 indices spread over four ranks. Each figure is the mean over seeds 1 to 8,
+with the range where the seeds differ.
 
-=========================================== ====================
-Condition                                   READs a cycle
-=========================================== ====================
-29 usable tags, each freed 65 to 77 cycles  0.28
-after its READ
-Tags unlimited                              0.36
-Tags unlimited, every timing field zero     0.48
-=========================================== ====================
+==================== ==================== ==================== ====================
+Stream               First RTL            Closing unused banks Closing and first
+                                                               offset
+==================== ==================== ==================== ====================
+Rotating             0.500                0.500                0.500
+Random               0.499 (0.498 to      0.500                0.500 (0.499 to
+                     0.500)                                    0.500)
+Rotating, 16-row     0.500                0.500                0.500
+bags
+Random, 16-row bags  0.487 (0.481 to      0.489 (0.485 to      0.499 (0.498 to
+                     0.490)               0.492)               0.500)
+==================== ==================== ==================== ====================
 
-The target is 0.5 (one 32-byte beat a cycle). Two limits show:
+At this timing tags never run short, because a tag is held about 26 to 38
+cycles, about 16 tags at full rate. Two losses remained in the first RTL:
 
-- Tags. A READ holds its tag and return-buffer space from issue until the
-  lanes have taken both beats, at least tRL + 2 = 65 cycles. At 0.5 READs a
-  cycle that is about 35 tags in use, more than the 32 tags and 64 beats of
-  the plan, so the return buffer alone caps the rate near 0.41.
-- Window. With tags unlimited the window is full (15.9 rows on average) and a
-  row stays about 175 cycles: PRE of the previous row's bank, tRP, tRCD and
-  four READs tCCD_L apart, with waits between. By Little's law 16 entries
-  then give 0.09 rows, 0.36 READs a cycle. With zero timing the same logic
-  reaches 0.48, so the pick itself is not the limit.
+- Random banks. A row whose bank is still open to an earlier, finished row
+  waits for that row's tRAS and tRTP, its PRE and tRP before its own ACT.
+  The scheduler now precharges a bank as soon as no entry and no row in the
+  intake register is on it, in a cycle in which no READ, ACT or PRE is ready,
+  and the random stream holds 0.500 on every seed.
+- Bag and offset separation. With most of the window in one bag, every row
+  that has not read yet wants offset 0 of that bag, which is free only once in
+  three READ slots, while the started rows are held by tCCD_L. On average 2.6%
+  of the READ slots went unused, 3.8% on the worst seed. A row that has not
+  read yet now starts at offset 0, 1 or 2, the first that the last two READs
+  leave free, and reads round to the offset before it. The loss falls to 0.2%
+  on average and 0.4% on the worst seed. The
+  partial-sum word of a beat depends on its offset alone, so the order of the
+  bursts within a row does not matter to the lanes.
 
-This needs a decision above the scheduler (a deeper return buffer or tag
-FIFO, a deeper window, or a target stated for row-hit traffic). A closed-page
-policy (PRE once no entry needs the open row) would take tRP out of most
-rows' time and is the cheapest change inside ``sched``.
+Giving PRE priority over ACT in the cycles between READs changed no figure by
+more than 0.002, so ACT stays first.
+
+Counted from the end of tRFC instead, the rate is 0.490 in all three versions.
+The first READ after a refresh waits for the controller-update guard, an ACT
+and tRCD, about 20 READ slots in all. The workload run leaves 200 cycles after
+every refresh out of its steady window, so this loss counts only in the
+average over whole refresh intervals.
+
+The earlier shortfall of this section was measured with the default timing
+(tRL 63, tRFC 431, tREFI 2,047). There a tag is held at least 65 cycles, so
+29 tags cap the rate near 0.41, and no 2,000-cycle window avoids a refresh,
+so those figures (0.28 with 29 tags, 0.36 with tags unlimited) included one
+refresh. The same runs give 0.28 and 0.37 before and after the two changes.
+Full rate at the default timing still needs more tags or return-buffer space,
+which is a decision above the scheduler.
 
 Running the models
 ------------------

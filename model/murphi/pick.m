@@ -51,7 +51,7 @@ type
   off_t: 0..BURSTS-1;
   cnt_t: 0..7;
   class_t: enum { HIT, MISS, CLOSED };
-  cmd_t: enum { NONE, ACT, RD, PRE, PREAB, REFAB };
+  cmd_t: enum { NONE, ACT, RD, PRE, CLOSE, PREAB, REFAB };
   fsm_t: enum { NORMAL, DRAIN, FIRE_PREAB, WAIT_RP, FIRE_REFAB, WAIT_RFC };
 
   entry_r: record
@@ -61,6 +61,8 @@ type
     row: row_t;
     bag: bag_t;
     off: off_t;
+    start: off_t;
+    reading: boolean;
     started: boolean;
     cls: class_t;
     rank: rank_t;
@@ -100,6 +102,9 @@ var
   rrd: array [bg_t] of cnt_t;
   faw: array [0..FAW_N-1] of cnt_t;
   h: array [0..1] of hist_r;
+  close_rdy: boolean;
+  close_bg: bg_t;
+  close_ba: ba_t;
   owed: 0..OWED_MAX;
   drain_cmds: 0..DRAIN_MAX;
   stall: 0..STALL_MAX;
@@ -145,6 +150,27 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+-- First offset that a row which has not read yet may start at
+function first_free(bag: bag_t): off_t;
+begin
+  for o: off_t do
+    if o <= 2 & hist_ok(bag, o) then
+      return o;
+    endif;
+  endfor;
+  return 0;
+end;
+
+function any_free(bag: bag_t): boolean;
+begin
+  return exists o: off_t do o <= 2 & hist_ok(bag, o) endexists;
+end;
+
+function wanted(g: bg_t; a: ba_t): boolean;
+begin
+  return exists i: entry_t do e[i].valid & e[i].bg = g & e[i].ba = a endexists;
 end;
 
 function locked(g: bg_t; a: ba_t): boolean;
@@ -215,6 +241,13 @@ begin
       assert x.s_act >= T_RAS "tRAS";
       assert x.s_rd >= T_RTP "tRTP";
     endalias;
+  case CLOSE:
+    alias x: d[close_bg][close_ba] do
+      assert x.open "PRE to a closed bank";
+      assert x.s_act >= T_RAS "tRAS";
+      assert x.s_rd >= T_RTP "tRTP";
+    endalias;
+    assert !wanted(close_bg, close_ba) "PRE closes a bank that an entry wants";
   case PREAB:
     for y: bg_t do
       for z: ba_t do
@@ -283,6 +316,12 @@ begin
       undefine x.row;
       x.s_pre := 1;
     endalias;
+  case CLOSE:
+    alias x: d[close_bg][close_ba] do
+      x.open := false;
+      undefine x.row;
+      x.s_pre := 1;
+    endalias;
   case PREAB:
     for y: bg_t do
       for z: ba_t do
@@ -304,6 +343,8 @@ begin
   undefine e[i].row;
   undefine e[i].bag;
   undefine e[i].off;
+  undefine e[i].start;
+  undefine e[i].reading;
   undefine e[i].started;
   undefine e[i].cls;
   undefine e[i].rank;
@@ -313,8 +354,11 @@ begin
   e[i].rdy_pre := false;
 end;
 
--- One clock cycle of the scheduler without the arriving row
-procedure step(due: boolean);
+-- One clock cycle of the scheduler without the arriving row. The arriving
+-- row's bank (arrive, ag, aa) may not be chosen for closing. With choose,
+-- cg, cb is the bank that the scheduler chooses to close next if that bank
+-- qualifies; the rules choose every bank and none, which covers the RTL.
+procedure step(due: boolean; arrive: boolean; ag: bg_t; aa: ba_t; choose: boolean; cg: bg_t; cb: ba_t);
 var
   cmd: cmd_t;
   g: entry_t;
@@ -333,15 +377,19 @@ var
   nrd: array [entry_t] of boolean;
   nact: array [entry_t] of boolean;
   npre: array [entry_t] of boolean;
+  nfirst: array [entry_t] of off_t;
+  nclose: boolean;
   retire: boolean;
+  next: off_t;
 begin
-  -- Pick the oldest ready READ, then ACT, then PRE
+  -- Pick the oldest ready READ, then ACT, then PRE, then the close of an
+  -- unwanted bank
   for i: entry_t do
     g := i;
   endfor;
   cmd := NONE;
   found := false;
-  any_ready := exists i: entry_t do e[i].rdy_rd | e[i].rdy_act | e[i].rdy_pre endexists;
+  any_ready := close_rdy | exists i: entry_t do e[i].rdy_rd | e[i].rdy_act | e[i].rdy_pre endexists;
   if fsm = FIRE_PREAB then
     assert !any_ready "entry ready in the PREab cycle";
     cmd := PREAB;
@@ -387,6 +435,8 @@ begin
         endfor;
         if found then
           cmd := PRE;
+        elsif close_rdy then
+          cmd := CLOSE;
         endif;
       endif;
     endif;
@@ -428,7 +478,9 @@ begin
       if !kill_bank then
         alias x: b[e[i].bg][e[i].ba] do
           nrd[i] := !kill_rd & e[i].cls = HIT & x.cnt_a <= 1 & ccd_s <= 1
-                    & ccd_l[e[i].bg] <= 1 & hist_ok(e[i].bag, e[i].off)
+                    & ccd_l[e[i].bg] <= 1
+                    & (e[i].reading -> hist_ok(e[i].bag, e[i].off))
+                    & (!e[i].reading -> any_free(e[i].bag))
                     & (e[i].started | !draining | !DRAIN_HOLDS_UNSTARTED);
           nact[i] := !kill_act & e[i].cls = CLOSED & x.cnt_a <= 1
                      & rrd[e[i].bg] <= 1 & faw_ok_next() & !draining;
@@ -437,6 +489,19 @@ begin
       endif;
     endif;
   endfor;
+
+  -- Choose the first offset of rows that have not read yet, and the bank
+  -- to close next; neither depends on this cycle's command
+  for i: entry_t do
+    if e[i].valid then
+      nfirst[i] := first_free(e[i].bag);
+    else
+      nfirst[i] := 0;
+    endif;
+  endfor;
+  nclose := choose & b[cg][cb].open & b[cg][cb].cnt_b <= 1 & !wanted(cg, cb)
+            & !(arrive & ag = cg & aa = cb) & !block_all & !draining & cmd != PREAB
+            & !(cmd = CLOSE & close_bg = cg & close_ba = cb);
 
   -- Step the refresh sequencer
   started_now := any_started();
@@ -560,11 +625,17 @@ begin
     h[0].off := e[g].off;
     h[0].age := 1;
     e[g].started := true;
+    e[g].reading := true;
     e[g].done[e[g].off] := true;
     if e[g].off = BURSTS - 1 then
+      next := 0;
+    else
+      next := e[g].off + 1;
+    endif;
+    if next = e[g].start then
       retire := true;
     else
-      e[g].off := e[g].off + 1;
+      e[g].off := next;
     endif;
   case PRE:
     alias x: b[e[g].bg][e[g].ba] do
@@ -580,6 +651,13 @@ begin
         endif;
       endif;
     endfor;
+  case CLOSE:
+    alias x: b[close_bg][close_ba] do
+      x.open := false;
+      undefine x.row;
+      x.cnt_a := T_RP - 1;
+      x.cnt_b := 0;
+    endalias;
   case PREAB:
     for y: bg_t do
       for z: ba_t do
@@ -600,7 +678,20 @@ begin
     e[i].rdy_rd := nrd[i];
     e[i].rdy_act := nact[i];
     e[i].rdy_pre := npre[i];
+    if e[i].valid & !e[i].reading then
+      e[i].off := nfirst[i];
+      e[i].start := nfirst[i];
+    endif;
   endfor;
+
+  close_rdy := nclose;
+  if nclose then
+    close_bg := cg;
+    close_ba := cb;
+  else
+    undefine close_bg;
+    undefine close_ba;
+  endif;
 
   if retire then
     for o: off_t do
@@ -650,6 +741,9 @@ begin
     undefine h[k].off;
     undefine h[k].age;
   endfor;
+  close_rdy := false;
+  undefine close_bg;
+  undefine close_ba;
   owed := 0;
   drain_cmds := 0;
   stall := 0;
@@ -670,18 +764,31 @@ ruleset due: boolean do
   rule "cycle"
     !due | owed < OWED_MAX
   ==>
+  var cg: bg_t; cb: ba_t;
   begin
-    step(due);
+    for y: bg_t do cg := y; endfor;
+    for z: ba_t do cb := z; endfor;
+    step(due, false, cg, cb, false, cg, cb);
   end;
 endruleset;
 
+ruleset due: boolean; cg: bg_t; cb: ba_t do
+  rule "cycle choosing a bank to close"
+    (!due | owed < OWED_MAX) & b[cg][cb].open & !wanted(cg, cb)
+  ==>
+  begin
+    step(due, false, cg, cb, true, cg, cb);
+  end;
+endruleset;
+
+-- A cycle with an arriving row chooses no bank to close, to keep the run short
 ruleset due: boolean; s: entry_t; pg: bg_t; pa: ba_t; pr: row_t; pb: bag_t do
   rule "cycle with a new row"
     (!due | owed < OWED_MAX) & !e[s].valid
   ==>
   var n: rank_t;
   begin
-    step(due);
+    step(due, true, pg, pa, false, pg, pa);
     n := 0;
     for i: entry_t do
       if e[i].valid then n := n + 1; endif;
@@ -692,6 +799,8 @@ ruleset due: boolean; s: entry_t; pg: bg_t; pa: ba_t; pr: row_t; pb: bag_t do
     e[s].row := pr;
     e[s].bag := pb;
     e[s].off := 0;
+    e[s].start := 0;
+    e[s].reading := false;
     e[s].started := false;
     e[s].rank := n;
     for o: off_t do

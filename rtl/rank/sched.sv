@@ -93,6 +93,9 @@ module sched (
 
   logic [15:0]       valid;
   logic [15:0]       started;
+  logic [15:0]       reading;
+  logic [2:0]        last_offset;
+  logic [15:0][2:0]  first_offset;
   logic [15:0]       hit;
   logic [15:0]       closed;
   logic [15:0][4:0]  entry_bank;
@@ -109,6 +112,10 @@ module sched (
   logic [31:0]       read_ok;
   logic [31:0]       act_ok;
   logic [31:0]       pre_ok;
+  logic              close_ready;
+  logic [4:0]        close_bank;
+  logic              intake_pending;
+  logic [4:0]        intake_target;
   logic              any_open;
   logic              all_pre_ok;
   logic              all_rp_ok;
@@ -128,6 +135,7 @@ module sched (
   logic              grant_read;
   logic              grant_act;
   logic              grant_pre;
+  logic              grant_close;
 
   logic              fire_preab;
   logic              fire_refab;
@@ -151,11 +159,16 @@ module sched (
     .grant_read    (grant_read),
     .grant_act     (grant_act),
     .grant_pre     (grant_pre),
+    .grant_close   (grant_close),
+    .close_bank    (close_bank),
     .preab         (fire_preab),
     .bank_open     (bank_open),
     .bank_row      (bank_row),
     .valid         (valid),
     .started       (started),
+    .reading       (reading),
+    .last_offset   (last_offset),
+    .first_offset  (first_offset),
     .hit           (hit),
     .closed        (closed),
     .entry_bank    (entry_bank),
@@ -166,32 +179,42 @@ module sched (
     .entry_offset  (entry_offset),
     .older         (older),
     .same_bank     (same_bank),
+    .intake_pending(intake_pending),
+    .intake_target (intake_target),
     .window_empty  (window_empty)
   );
 
   sched_bank_table u_bank_table (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .t_rcd      (t_rcd),
-    .t_rp       (t_rp),
-    .t_ras      (t_ras),
-    .t_rtp      (t_rtp),
-    .grant      (grant),
-    .grant_read (grant_read),
-    .grant_act  (grant_act),
-    .grant_pre  (grant_pre),
-    .preab      (fire_preab),
-    .entry_bank (entry_bank),
-    .entry_row  (entry_row),
-    .bank_open  (bank_open),
-    .bank_row   (bank_row),
-    .read_ok    (read_ok),
-    .act_ok     (act_ok),
-    .pre_ok     (pre_ok),
-    .any_open   (any_open),
-    .all_pre_ok (all_pre_ok),
-    .all_rp_ok  (all_rp_ok)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .t_rcd         (t_rcd),
+    .t_rp          (t_rp),
+    .t_ras         (t_ras),
+    .t_rtp         (t_rtp),
+    .grant         (grant),
+    .grant_read    (grant_read),
+    .grant_act     (grant_act),
+    .grant_pre     (grant_pre),
+    .grant_close   (grant_close),
+    .preab         (fire_preab),
+    .draining      (draining),
+    .block_all     (block_all),
+    .valid         (valid),
+    .entry_bank    (entry_bank),
+    .entry_row     (entry_row),
+    .intake_pending(intake_pending),
+    .intake_bank   (intake_target),
+    .bank_open     (bank_open),
+    .bank_row      (bank_row),
+    .read_ok       (read_ok),
+    .act_ok        (act_ok),
+    .pre_ok        (pre_ok),
+    .close_ready   (close_ready),
+    .close_bank    (close_bank),
+    .any_open      (any_open),
+    .all_pre_ok    (all_pre_ok),
+    .all_rp_ok     (all_rp_ok)
   );
 
   sched_timers u_timers (
@@ -222,6 +245,8 @@ module sched (
     .rst_n         (rst_n),
     .valid         (valid),
     .started       (started),
+    .reading       (reading),
+    .last_offset   (last_offset),
     .hit           (hit),
     .closed        (closed),
     .entry_bank    (entry_bank),
@@ -238,6 +263,7 @@ module sched (
     .history_block (history_block),
     .history_bag   (history_bag),
     .history_offset(history_offset),
+    .first_offset  (first_offset),
     .tag_room      (tag_room),
     .draining      (draining),
     .block_all     (block_all),
@@ -250,14 +276,16 @@ module sched (
   );
 
   sched_pick u_pick (
-    .ready_read(ready_read),
-    .ready_act (ready_act),
-    .ready_pre (ready_pre),
-    .older     (older),
-    .grant     (grant),
-    .grant_read(grant_read),
-    .grant_act (grant_act),
-    .grant_pre (grant_pre)
+    .ready_read (ready_read),
+    .ready_act  (ready_act),
+    .ready_pre  (ready_pre),
+    .close_ready(close_ready),
+    .older      (older),
+    .grant      (grant),
+    .grant_read (grant_read),
+    .grant_act  (grant_act),
+    .grant_pre  (grant_pre),
+    .grant_close(grant_close)
   );
 
   sched_refresh u_refresh (
@@ -272,7 +300,7 @@ module sched (
     .dfi_ctrlupd_ack  (dfi_ctrlupd_ack),
     .dfi_phyupd_req   (dfi_phyupd_req),
     .reads_outstanding(reads_outstanding),
-    .any_ready        (|{ready_read, ready_act, ready_pre}),
+    .any_ready        (|{ready_read, ready_act, ready_pre, close_ready}),
     .any_started      (|(valid & started)),
     .any_open         (any_open),
     .all_pre_ok       (all_pre_ok),
@@ -296,7 +324,7 @@ module sched (
   logic [15:0] issue_weight;
 
   always_comb begin
-    issue_bank   = '0;
+    issue_bank   = close_bank & {5{grant_close}};
     issue_row    = '0;
     issue_col    = '0;
     issue_offset = '0;
@@ -318,7 +346,7 @@ module sched (
       cmd_valid <= 1'b0;
       tag_push  <= 1'b0;
     end else begin
-      cmd_valid <= fire_preab || fire_refab || grant_read || grant_act || grant_pre;
+      cmd_valid <= fire_preab || fire_refab || grant_read || grant_act || grant_pre || grant_close;
       tag_push  <= grant_read;
     end
   end
@@ -330,7 +358,7 @@ module sched (
       cmd_code <= CODE_REFAB;
     end else if (grant_read) begin
       cmd_code <= CODE_READ;
-    end else if (grant_pre) begin
+    end else if (grant_pre || grant_close) begin
       cmd_code <= CODE_PRE;
     end else begin
       cmd_code <= CODE_ACT;

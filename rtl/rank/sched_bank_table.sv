@@ -13,15 +13,23 @@ module sched_bank_table (
   input  logic              grant_read,
   input  logic              grant_act,
   input  logic              grant_pre,
+  input  logic              grant_close,
   input  logic              preab,
+  input  logic              draining,
+  input  logic              block_all,
+  input  logic [15:0]       valid,
   input  logic [15:0][4:0]  entry_bank,
   input  logic [15:0][15:0] entry_row,
+  input  logic              intake_pending,
+  input  logic [4:0]        intake_bank,
 
   output logic [31:0]       bank_open,
   output logic [31:0][15:0] bank_row,
   output logic [31:0]       read_ok,
   output logic [31:0]       act_ok,
   output logic [31:0]       pre_ok,
+  output logic              close_ready,
+  output logic [4:0]        close_bank,
   output logic              any_open,
   output logic              all_pre_ok,
   output logic              all_rp_ok
@@ -53,6 +61,60 @@ module sched_bank_table (
     end
   end
 
+  // Close a bank once no entry and no row in the intake wants it. The bank
+  // is chosen a cycle ahead, like the ready bits, and only idle cycles of
+  // the pick issue the PRE.
+  logic [31:0] wanted;
+  logic [31:0] close_now;
+  logic [31:0] close_base;
+  logic [4:0]  close_next;
+
+  always_comb begin
+    wanted = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int b = 0; b < 32; b++) begin
+        if (valid[i] && entry_bank[i] == 5'(b)) begin
+          wanted[b] = 1'b1;
+        end
+      end
+    end
+    for (int b = 0; b < 32; b++) begin
+      if (intake_pending && intake_bank == 5'(b)) begin
+        wanted[b] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      close_now[b] = grant_close && close_bank == 5'(b);
+    end
+  end
+
+  assign close_base = bank_open & pre_ok & ~wanted & ~close_now & {32{!draining && !block_all && !preab}};
+
+  // Take the lowest bank
+  always_comb begin
+    close_next = '0;
+    for (int b = 31; b >= 0; b--) begin
+      if (close_base[b]) begin
+        close_next = 5'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_ready <= 1'b0;
+    end else begin
+      close_ready <= |close_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_bank <= close_next;
+  end
+
   // Count down and load timers for this cycle's command
   always_ff @(posedge clk) begin
     for (int b = 0; b < 32; b++) begin
@@ -74,7 +136,7 @@ module sched_bank_table (
         bank_open[b] <= 1'b1;
         count_a[b]   <= t_rcd - 6'd1;
         count_b[b]   <= t_ras - 7'd1;
-      end else if (select[b] && grant_pre) begin
+      end else if ((select[b] && grant_pre) || close_now[b]) begin
         bank_open[b] <= 1'b0;
         count_a[b]   <= t_rp - 6'd1;
         count_b[b]   <= '0;

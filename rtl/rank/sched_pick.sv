@@ -4,11 +4,13 @@ module sched_pick (
   input  logic [15:0]       ready_read,
   input  logic [15:0]       ready_act,
   input  logic [15:0]       ready_pre,
+  input  logic              close_ready,
   input  logic [15:0][15:0] older,
   output logic [15:0]       grant,
   output logic              grant_read,
   output logic              grant_act,
-  output logic              grant_pre
+  output logic              grant_pre,
+  output logic              grant_close
 );
 
   logic [15:0] oldest_read;
@@ -32,7 +34,8 @@ module sched_pick (
     end
   end
 
-  // Rank READs over ACTs over PREs
+  // Rank READs over ACTs over PREs, and close an unwanted bank only in a
+  // cycle without any of them
   assign any_read = |ready_read;
   assign any_act  = |ready_act;
   assign any_pre  = |ready_pre;
@@ -40,6 +43,7 @@ module sched_pick (
   assign grant_read = any_read;
   assign grant_act  = !any_read && any_act;
   assign grant_pre  = !any_read && !any_act && any_pre;
+  assign grant_close = !any_read && !any_act && !any_pre && close_ready;
 
   always_comb begin
     if (any_read) begin

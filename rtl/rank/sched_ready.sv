@@ -6,6 +6,8 @@ module sched_ready (
 
   input  logic [15:0]       valid,
   input  logic [15:0]       started,
+  input  logic [15:0]       reading,
+  input  logic [2:0]        last_offset,
   input  logic [15:0]       hit,
   input  logic [15:0]       closed,
   input  logic [15:0][4:0]  entry_bank,
@@ -31,6 +33,7 @@ module sched_ready (
   input  logic              grant_read,
   input  logic              grant_act,
 
+  output logic [15:0][2:0]  first_offset,
   output logic [15:0]       ready_read,
   output logic [15:0]       ready_act,
   output logic [15:0]       ready_pre
@@ -47,6 +50,8 @@ module sched_ready (
       logic [2:0] group;
       logic       locked;
       logic       separated;
+      logic [1:0] same_bag;
+      logic [2:0] free;
 
       bank  = entry_bank[e];
       group = bank[4:2];
@@ -57,11 +62,38 @@ module sched_ready (
         locked = locked || (valid[i] && started[i] && same_bank[i][e]);
       end
 
-      separated = 1'b1;
+      // A row that has not read yet may start at offset 0, 1 or 2, the
+      // first that the last two READs leave free, so that rows of one bag
+      // do not queue behind each other for offset 0
       for (int k = 0; k < 2; k++) begin
-        if (history_block[k] && history_bag[k] == entry_bag[e] && history_offset[k] == entry_offset[e]) begin
-          separated = 1'b0;
+        same_bag[k] = history_block[k] && history_bag[k] == entry_bag[e];
+      end
+      for (int o = 0; o < 3; o++) begin
+        free[o] = 3'(o) <= last_offset;
+        for (int k = 0; k < 2; k++) begin
+          if (same_bag[k] && history_offset[k] == 3'(o)) begin
+            free[o] = 1'b0;
+          end
         end
+      end
+
+      if (free[0]) begin
+        first_offset[e] = 3'd0;
+      end else if (free[1]) begin
+        first_offset[e] = 3'd1;
+      end else begin
+        first_offset[e] = 3'd2;
+      end
+
+      if (reading[e]) begin
+        separated = 1'b1;
+        for (int k = 0; k < 2; k++) begin
+          if (same_bag[k] && history_offset[k] == entry_offset[e]) begin
+            separated = 1'b0;
+          end
+        end
+      end else begin
+        separated = |free;
       end
 
       base_read[e] = valid[e] && hit[e] && read_ok[bank] && ccd_l_ok[group] && ccd_s_ok

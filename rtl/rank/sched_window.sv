@@ -22,6 +22,8 @@ module sched_window (
   input  logic              grant_read,
   input  logic              grant_act,
   input  logic              grant_pre,
+  input  logic              grant_close,
+  input  logic [4:0]        close_bank,
   input  logic              preab,
 
   input  logic [31:0]       bank_open,
@@ -29,6 +31,9 @@ module sched_window (
 
   output logic [15:0]       valid,
   output logic [15:0]       started,
+  output logic [15:0]       reading,
+  output logic [2:0]        last_offset,
+  input  logic [15:0][2:0]  first_offset,
   output logic [15:0]       hit,
   output logic [15:0]       closed,
   output logic [15:0][4:0]  entry_bank,
@@ -39,6 +44,8 @@ module sched_window (
   output logic [15:0][2:0]  entry_offset,
   output logic [15:0][15:0] older,
   output logic [15:0][15:0] same_bank,
+  output logic              intake_pending,
+  output logic [4:0]        intake_target,
   output logic              window_empty
 );
 
@@ -61,9 +68,11 @@ module sched_window (
   logic        keep;
   logic        intake_next;
 
-  assign free         = ~valid;
-  assign any_free     = |free;
-  assign window_empty = !(|valid) && !intake_valid;
+  assign free           = ~valid;
+  assign any_free       = |free;
+  assign window_empty   = !(|valid) && !intake_valid;
+  assign intake_pending = intake_valid && intake_row;
+  assign intake_target  = intake_bank;
 
   // Pass the intake on: a marker always, a row into a free slot
   assign pass   = intake_valid && (!intake_row || any_free);
@@ -149,6 +158,7 @@ module sched_window (
   logic new_row_match;
   logic new_cmd_bank;
   logic new_cmd_row;
+  logic new_closing;
   logic new_hit;
   logic new_closed;
 
@@ -156,9 +166,10 @@ module sched_window (
   assign new_row_match = bank_row[intake_bank] == intake_rowaddr;
   assign new_cmd_bank  = |(grant & new_same_bank);
   assign new_cmd_row   = |(grant & new_same_row);
+  assign new_closing   = grant_close && (close_bank == intake_bank);
 
   always_comb begin
-    if (preab || (grant_pre && new_cmd_bank)) begin
+    if (preab || (grant_pre && new_cmd_bank) || new_closing) begin
       new_hit    = 1'b0;
       new_closed = 1'b1;
     end else if (grant_act && new_cmd_bank) begin
@@ -250,10 +261,20 @@ module sched_window (
     end
   end
 
-  // Update entry state for this cycle's command
-  logic [3:0] last_offset;
+  // Update entry state for this cycle's command. A row reads from its
+  // first offset round to the one before it.
+  logic [15:0][2:0] start_offset;
+  logic [15:0][2:0] next_offset;
+  logic [15:0]      final_read;
 
-  assign last_offset = cfg_row_bursts - 4'd1;
+  assign last_offset = 3'(cfg_row_bursts - 4'd1);
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      next_offset[e] = (entry_offset[e] == last_offset) ? 3'd0 : entry_offset[e] + 3'd1;
+      final_read[e]  = next_offset[e] == start_offset[e];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
@@ -267,7 +288,7 @@ module sched_window (
         cmd_bank = cmd_bank || (grant[i] && same_bank[i][e]);
         cmd_row  = cmd_row  || (grant[i] && same_row[i][e]);
       end
-      retire = grant[e] && grant_read && ({1'b0, entry_offset[e]} == last_offset);
+      retire = grant[e] && grant_read && final_read[e];
 
       if (!rst_n) begin
         valid[e] <= 1'b0;
@@ -279,7 +300,9 @@ module sched_window (
 
       if (insert && slot[e]) begin
         started[e]      <= 1'b0;
+        reading[e]      <= 1'b0;
         entry_offset[e] <= 3'd0;
+        start_offset[e] <= 3'd0;
         hit[e]          <= new_hit;
         closed[e]       <= new_closed;
       end else begin
@@ -287,7 +310,11 @@ module sched_window (
           started[e] <= 1'b1;
         end
         if (grant[e] && grant_read) begin
-          entry_offset[e] <= entry_offset[e] + 3'd1;
+          reading[e]      <= 1'b1;
+          entry_offset[e] <= next_offset[e];
+        end else if (!reading[e]) begin
+          entry_offset[e] <= first_offset[e];
+          start_offset[e] <= first_offset[e];
         end
         if (preab || (grant_pre && cmd_bank)) begin
           hit[e]    <= 1'b0;

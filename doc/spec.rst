@@ -134,6 +134,12 @@ partitions are skipped. The partials are added in arrival order, so only the
 rounding of a result depends on the order. The first partial is written into
 the slot without a read, each middle one is read, added and written back, and
 the sum of the last one goes straight to ``res_egress`` without a write-back.
+The first partial of the next bag is copied into its slot through the write
+port while the last partial of the current bag uses the read port, so the two
+bags overlap and a bag of four 128-element partials takes 48 cycles in steady
+state. Each ``ps_ready`` cycle grants exactly one beat, which arrives a fixed
+round trip later, so ``reduce`` reserves the buffer port and the output
+position of every beat when it grants it.
 When every partial of the bag has been taken, ``reduce`` sends
 ``ps_release`` for the bag to all four partitions.
 
@@ -192,9 +198,18 @@ timing, and a row retires every 8 cycles, so about six entries are busy at
 full rate. The rest let the pick work around bank conflicts. READs take at
 most every other cycle, which leaves the cycles between them for ACT and PRE.
 
-Two READs of one bag and burst offset are kept at least three READ commands,
-so at least 6 cycles, apart. Their beats then reach the lanes no closer than
-the partial-sum loop allows.
+Two READs of one bag and burst offset are kept at least 6 cycles (three
+READ slots) apart. Their beats then reach the lanes no closer than the
+partial-sum loop allows. A row that has not read yet starts at the first of
+offsets 0, 1 and 2 that the last two READs leave free and reads its bursts
+round from there, so rows of one bag queued back to back do not all wait for
+offset 0. The order of a row's bursts does not matter downstream, since a
+beat's partial-sum word follows from its offset alone.
+
+Pages are closed when they are no longer needed. Once no window entry and no
+row waiting to enter uses a bank's open row, the bank is precharged as soon
+as tRAS and tRTP allow, in a cycle in which no READ, ACT or PRE is ready. The
+next row's ACT to that bank then does not wait for a PRE and tRP.
 
 An entry has started on its bank's open row once it has issued the ACT that
 opened the row or a READ to it. A PRE to a bank is blocked while any started

@@ -23,7 +23,8 @@ proc place_row {pins y from to} {
   }
 }
 
-set split [expr {0.36 * $die_width}]
-place_row $dfi_command 0.0 2.0 $split
-place_row $dfi_read 0.0 [expr {$split + 2.0}] [expr {$die_width - 2.0}]
+# Keep the south pins clear of the west partial-sum column, which
+# stands flush with the south edge between 35% and 42% of the width.
+place_row $dfi_command 0.0 2.0 [expr {0.34 * $die_width}]
+place_row $dfi_read 0.0 [expr {0.43 * $die_width}] [expr {$die_width - 2.0}]
 place_row $north $die_height 2.0 [expr {$die_width - 2.0}]

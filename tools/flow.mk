@@ -78,7 +78,7 @@ $$($(2)_BUILD)/synth/$(2).v: $$($(2)_BUILD)/synth.sum
 
 # Floorplan, macros, taps, grid and scan swap
 $$($(2)_BUILD)/floorplan.sum: $$($(2)_BUILD)/synth/$(2).v FORCE
-	@$$(call update_sum,$$@,$$< $$($(2)_SDC) $$($(2)_CONFIG) $$(wildcard flow/$(2)/*.tcl) tools/flow.mk \
+	@$$(call update_sum,$$@,$$< $$($(2)_SDC) $$($(2)_CONFIG) $$(wildcard flow/$(2)/*.tcl) \
 	  $$(call stage_files,$$($(2)_CONFIG),$(FLOORPLAN_VARS)))
 
 $$($(2)_RESULTS)/2_floorplan.odb: $$($(2)_BUILD)/floorplan.sum
@@ -135,10 +135,13 @@ views-$(1): abstract-$(1)
 	cp $$($(2)_RESULTS)/6_final.sdc $$($(2)_BUILD)/views/$(2).sdc
 	ls -l $$($(2)_BUILD)/views
 
-# Timing of a saved stage at the slow corner (STAGE=3_place by default)
+# Timing of a saved stage at both corners (STAGE=3_place by default)
+# The stage's constraints name the slow library in set_driving_cell, so
+# the slow corner is always loaded; setup binds there and hold at BC.
 timing-$(1):
-	$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_paths.tcl RUN_LOG_NAME_STEM=timing_$$(or $$(STAGE),3_place) \
-	  CORNERS=WC REPORT_STAGE=$$(or $$(STAGE),3_place) REPORT_DIR=$(CURDIR)/$$($(2)_BUILD)/timing
+	$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_paths.tcl \
+	  RUN_LOG_NAME_STEM=timing_$$(or $$(STAGE),3_place) CORNERS="WC BC" \
+	  REPORT_STAGE=$$(or $$(STAGE),3_place) REPORT_DIR=$(CURDIR)/$$($(2)_BUILD)/timing
 
 # Picture of a saved stage
 # The layout tool draws none, so the viewer reads the stage as DEF.

@@ -32,21 +32,45 @@ module fp32_add (
   assign infinite_a = (exponent_a == 8'hff) && (a[22:0] == 23'd0);
   assign infinite_b = (exponent_b == 8'hff) && (b[22:0] == 23'd0);
 
-  // Order by magnitude and find the alignment shift
+  // Order by magnitude and find the alignment shift. The magnitude compare
+  // is split by field so that it stays shallow, and the shift and the
+  // larger exponent follow the exponent compare alone, which keeps them
+  // off the magnitude compare's long fan-out.
+  logic       exponent_greater;
+  logic       exponent_equal;
+  logic       exponent_a_larger;
+  logic       fraction_a_larger;
   logic       a_larger;
   logic [7:0] difference_ab;
   logic [7:0] difference_ba;
-  logic [7:0] difference;
+  logic [4:0] shift_ab;
+  logic [4:0] shift_ba;
   logic [4:0] shift;
 
-  assign a_larger = a[30:0] >= b[30:0];
+  assign exponent_greater = exponent_a > exponent_b;
+  assign exponent_equal = exponent_a == exponent_b;
+  assign exponent_a_larger = exponent_greater || exponent_equal;
+  assign a_larger = exponent_greater || (exponent_equal && fraction_a_larger);
+
+  // Compare the fractions in three parts side by side
+  logic [2:0] part_greater;
+  logic [2:1] part_equal;
+
+  assign part_greater[2] = a[22:16] > b[22:16];
+  assign part_equal[2] = a[22:16] == b[22:16];
+  assign part_greater[1] = a[15:8] > b[15:8];
+  assign part_equal[1] = a[15:8] == b[15:8];
+  assign part_greater[0] = a[7:0] >= b[7:0];
+  assign fraction_a_larger = part_greater[2] || (part_equal[2] && (part_greater[1] ||
+                             (part_equal[1] && part_greater[0])));
   assign difference_ab = exponent_a - exponent_b;
   assign difference_ba = exponent_b - exponent_a;
-  assign difference = a_larger ? difference_ab : difference_ba;
 
   // Clamp the shift at 26, which already moves the whole smaller
   // significand into the sticky bit
-  assign shift = (difference > 8'd26) ? 5'd26 : difference[4:0];
+  assign shift_ab = (difference_ab > 8'd26) ? 5'd26 : difference_ab[4:0];
+  assign shift_ba = (difference_ba > 8'd26) ? 5'd26 : difference_ba[4:0];
+  assign shift = exponent_a_larger ? shift_ab : shift_ba;
 
   // Register stage 1
   logic        sign_1;
@@ -64,7 +88,7 @@ module fp32_add (
     sign_1 <= a_larger ? sign_a : sign_b;
     subtract_1 <= sign_a ^ sign_b;
     both_negative_1 <= sign_a & sign_b;
-    exponent_1 <= a_larger ? exponent_a : exponent_b;
+    exponent_1 <= exponent_a_larger ? exponent_a : exponent_b;
     big_1 <= a_larger ? significand_a : significand_b;
     small_1 <= a_larger ? significand_b : significand_a;
     shift_1 <= shift;

@@ -18,10 +18,9 @@ module dispatch (
   output logic [3:0]       rank_valid,
   output logic [3:0][63:0] rank_data,
 
-  // Closed bags in order, to reduce
+  // Closed bags, one event each, to reduce
   output logic             closed_valid,
   output logic [3:0]       closed_bag,
-  input  logic             closed_take,
   input  logic [15:0]      bag_freed,
 
   output logic             bag_id_error,
@@ -39,11 +38,6 @@ module dispatch (
   logic [15:0]      open;
   logic [15:0]      busy;
   logic [63:0]      marker;
-
-  logic [15:0][3:0] closed_order;
-  logic [3:0]       closed_write;
-  logic [3:0]       closed_read;
-  logic [4:0]       closed_count;
 
   // Decode the head packet
   assign bag = head_packet[63:60];
@@ -89,28 +83,18 @@ module dispatch (
     end
   end
 
-  // Keep the order of closing
+  // Report each closing from a register, since reduce keeps the order at
+  // the far side of the die
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      closed_write <= '0;
-      closed_read <= '0;
-      closed_count <= '0;
-    end else begin
-      if (send && last)
-        closed_write <= closed_write + 4'd1;
-      if (closed_take)
-        closed_read <= closed_read + 4'd1;
-      closed_count <= closed_count + {4'd0, send && last} - {4'd0, closed_take};
-    end
+    if (!reset_n)
+      closed_valid <= 1'b0;
+    else
+      closed_valid <= send && last;
   end
 
-  always_ff @(posedge clk) begin
-    if (send && last)
-      closed_order[closed_write] <= bag;
-  end
+  always_ff @(posedge clk)
+    closed_bag <= bag;
 
-  assign closed_valid = closed_count != 5'd0;
-  assign closed_bag = closed_order[closed_read];
   assign idle = open == 16'd0 && busy == 16'd0;
 
 endmodule

@@ -180,7 +180,6 @@ module nmp_top (
   // Dispatch and reduce
   logic             closed_valid;
   logic [3:0]       closed_bag;
-  logic             closed_take;
   logic [15:0]      bag_freed;
   logic             bag_id_error;
   logic             dispatch_idle;
@@ -320,7 +319,6 @@ module nmp_top (
     .rank_data   (dispatch_data),
     .closed_valid(closed_valid),
     .closed_bag  (closed_bag),
-    .closed_take (closed_take),
     .bag_freed   (bag_freed),
     .bag_id_error(bag_id_error),
     .idle        (dispatch_idle)
@@ -333,9 +331,8 @@ module nmp_top (
     .clk                 (clk),
     .reset_n      (core_reset_n),
     .row_bursts   (cfg_row_bursts),
-    .closed_valid (closed_valid),
-    .closed_bag   (closed_bag),
-    .closed_take  (closed_take),
+    .close_valid  (closed_valid),
+    .close_bag    (closed_bag),
     .bag_freed    (bag_freed),
     .rank_done    (rank_done),
     .rank_empty   (rank_empty),

@@ -7,10 +7,9 @@ module reduce #(
   input  logic              reset_n,
   input  logic [3:0]        row_bursts,
 
-  // Closed bags in order, from dispatch
-  input  logic              closed_valid,
-  input  logic [3:0]        closed_bag,
-  output logic              closed_take,
+  // Closed bags, one event each, from dispatch
+  input  logic              close_valid,
+  input  logic [3:0]        close_bag,
   output logic [15:0]       bag_freed,
 
   // Partition ps_ ports, through the hop registers
@@ -45,6 +44,15 @@ module reduce #(
     $error("reduce: ROUND_TRIP below 5");
   end
 
+  // Closed bags in order
+  logic [15:0][3:0] closed_order;
+  logic [3:0]       closed_write;
+  logic [3:0]       closed_read;
+  logic [4:0]       closed_count;
+  logic             closed_valid;
+  logic [3:0]       closed_bag;
+  logic             closed_take;
+
   // Row length
   logic [5:0]   length;
   logic [5:0]   final_index;
@@ -76,6 +84,7 @@ module reduce #(
   logic         finish;
   logic [15:0]  done_any;
   logic [15:0]  releasing;
+  logic [15:0]  freeing;
 
   // First partial of a bag, copied into its slot
   logic         copy_valid;
@@ -197,6 +206,30 @@ module reduce #(
     return long ? {1'b0, entry, word} : {2'b00, entry, word[3:0]};
   endfunction
 
+  // Keep the order of closing. Dispatch holds a bag ID until it is freed,
+  // so at most 16 bags wait here.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      closed_write <= '0;
+      closed_read <= '0;
+      closed_count <= '0;
+    end else begin
+      if (close_valid)
+        closed_write <= closed_write + 4'd1;
+      if (closed_take)
+        closed_read <= closed_read + 4'd1;
+      closed_count <= closed_count + {4'd0, close_valid} - {4'd0, closed_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_valid)
+      closed_order[closed_write] <= close_bag;
+  end
+
+  assign closed_valid = closed_count != 5'd0;
+  assign closed_bag = closed_order[closed_read];
+
   assign length = {row_bursts, 2'b00};
   assign final_index = length - 6'd1;
   assign long_rows = row_bursts > 4'd4;
@@ -284,13 +317,18 @@ module reduce #(
                              rank_done[2][index] || rank_done[3][index];
   end
 
-  assign bag_freed = releasing & ~done_any;
+  // Send the freed IDs from a register, since dispatch is at the far side
+  // of the die
+  assign freeing = releasing & ~done_any;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       releasing <= '0;
-    else
-      releasing <= (releasing & ~bag_freed) | (finish ? 16'd1 << bag_id[bag_head] : 16'd0);
+      bag_freed <= '0;
+    end else begin
+      releasing <= (releasing & ~freeing) | (finish ? 16'd1 << bag_id[bag_head] : 16'd0);
+      bag_freed <= freeing;
+    end
   end
 
   // Load the first partial of the oldest bag that has one

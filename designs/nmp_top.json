@@ -84,7 +84,9 @@
   "model": "model/nmp_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "nmp_rank"
   ],
   "platform": "asap7",
   "flow": {

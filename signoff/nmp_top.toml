@@ -21,6 +21,10 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 [[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 

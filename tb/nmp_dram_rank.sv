@@ -1,0 +1,524 @@
+// DRAM rank model with DFI command checks
+
+module nmp_dram_rank
+  import nmp_bench_pkg::*;
+#(
+  parameter int RANK = 0
+) (
+  input  logic           clk,
+  input  logic           core_reset_n,
+  input  logic           checking,
+  input  engine_config_t timing,
+  input  longint unsigned seed,
+
+  input  logic [13:0]    address_p0,
+  input  logic [13:0]    address_p1,
+  input  logic [13:0]    address_p2,
+  input  logic [13:0]    address_p3,
+  input  logic           cs_p0,
+  input  logic           cs_p1,
+  input  logic           cs_p2,
+  input  logic           cs_p3,
+  input  logic           rddata_en_p0,
+  input  logic           rddata_en_p1,
+  input  logic           rddata_en_p2,
+  input  logic           rddata_en_p3,
+  output logic [63:0]    rddata_w0,
+  output logic [63:0]    rddata_w1,
+  output logic [63:0]    rddata_w2,
+  output logic [63:0]    rddata_w3,
+  output logic           rddata_valid_w0,
+  output logic           rddata_valid_w1,
+  output logic           rddata_valid_w2,
+  output logic           rddata_valid_w3,
+
+  input  logic           inject_beat,
+  output logic           command_issued,
+  output logic           refresh_issued,
+  output int unsigned    beats_pending,
+  output int unsigned    beats_delivered,
+  output int unsigned    beats_injected,
+  output int unsigned    open_banks,
+  output int unsigned    refreshes,
+  output int             refresh_owed_peak,
+  output int unsigned    commands
+);
+
+  localparam longint NEVER = -64'sd1_000_000;
+  localparam int RING = 128;
+
+  typedef enum logic [4:0] {
+    CODE_ACT = 5'b00000,
+    CODE_READ = 5'b11101,
+    CODE_PRE = 5'b01011,
+    CODE_PREA = 5'b11011,
+    CODE_REF = 5'b10011
+  } command_code_t;
+
+  longint          cycle = 0;
+  longint unsigned random_state = 0;
+
+  // Bank and timing state
+  logic            bank_open[32];
+  logic [15:0]     open_row[32];
+  longint          last_activate[32];
+  longint          last_read[32];
+  longint          last_precharge[32];
+  longint          last_group_activate[8];
+  longint          last_group_read[8];
+  longint          activate_history[4];
+  int              activate_slot = 0;
+  longint          last_refresh = NEVER;
+
+  // Configuration changes
+  engine_config_t  current = '0;
+  engine_config_t  previous = '0;
+  longint          change_cycle = NEVER;
+
+  // Read data and rddata_en schedule
+  logic            data_scheduled[RING];
+  logic [255:0]    data_at[RING];
+  logic [1:0]      enable_at[RING];
+  int unsigned     pending = 0;
+
+  // Reset tracking
+  longint          reset_fall = NEVER;
+  longint          reset_rise = NEVER;
+  logic            reset_seen = 1'b0;
+  int              commands_since_reset = 0;
+
+  // Counters, published after each edge
+  logic            issued_now = 1'b0;
+  logic            refresh_now = 1'b0;
+  int unsigned     delivered_count = 0;
+  int unsigned     injected_count = 0;
+  int unsigned     refresh_count = 0;
+  int unsigned     command_count = 0;
+  int              owed_peak = 0;
+
+  // Refresh accounting
+  logic            refresh_armed = 1'b0;
+  longint          refresh_epoch = 0;
+  longint          refresh_phase = 0;
+  int              owed = 0;
+
+  initial begin
+    for (int bank = 0; bank < 32; bank++) begin
+      bank_open[bank] = 1'b0;
+      open_row[bank] = '0;
+      last_activate[bank] = NEVER;
+      last_read[bank] = NEVER;
+      last_precharge[bank] = NEVER;
+    end
+    for (int group = 0; group < 8; group++) begin
+      last_group_activate[group] = NEVER;
+      last_group_read[group] = NEVER;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      activate_history[slot] = NEVER;
+    end
+    for (int slot = 0; slot < RING; slot++) begin
+      data_scheduled[slot] = 1'b0;
+      data_at[slot] = '0;
+      enable_at[slot] = 2'd0;
+    end
+    rddata_w0 = '0;
+    rddata_w1 = '0;
+    rddata_w2 = '0;
+    rddata_w3 = '0;
+    rddata_valid_w0 = 1'b0;
+    rddata_valid_w1 = 1'b0;
+    rddata_valid_w2 = 1'b0;
+    rddata_valid_w3 = 1'b0;
+    command_issued = 1'b0;
+    refresh_issued = 1'b0;
+    beats_pending = 0;
+    beats_delivered = 0;
+    beats_injected = 0;
+    open_banks = 0;
+    refreshes = 0;
+    refresh_owed_peak = 0;
+    commands = 0;
+  end
+
+  function automatic string label();
+    return $sformatf("rank %0d cycle %0d", RANK, cycle);
+  endfunction
+
+  // Cycles that a rule asks for. Near a configuration change the smaller of
+  // the old and new value is taken, since the engine may still hold either.
+  function automatic longint rule(int value_now, int value_before, longint earlier);
+    int value;
+    value = value_now;
+    if (earlier < change_cycle + 64 && value_before < value) begin
+      value = value_before;
+    end
+    return longint'(effective(value));
+  endfunction
+
+  function automatic void check_gap(string name, longint earlier, longint required);
+    if (cycle - earlier < required) begin
+      fail($sformatf("%s: %s violated, %0d cycles where %0d are needed", label(), name,
+                     cycle - earlier, required));
+    end
+  endfunction
+
+  function automatic void check_refresh_recovery();
+    check_gap("tRFC", last_refresh, rule(int'(current.t_rfc), int'(previous.t_rfc), last_refresh));
+  endfunction
+
+  // Row contents of one 32-byte beat
+  function automatic logic [255:0] beat_data(int bank_group, int bank, int row, int burst, int beat);
+    logic [255:0] data;
+    for (int element = 0; element < 16; element++) begin
+      data[16*element +: 16] = row_element(RANK, bank_group, bank, row, burst, 16 * beat + element);
+    end
+    return data;
+  endfunction
+
+  function automatic void schedule_beat(longint when, logic [255:0] data);
+    int slot;
+    slot = int'(when % RING);
+    if (data_scheduled[slot]) begin
+      fail($sformatf("%s: read data for cycle %0d collides with earlier data", label(), when));
+    end
+    data_scheduled[slot] = 1'b1;
+    data_at[slot] = data;
+    pending++;
+  endfunction
+
+  function automatic void expect_enable(longint when);
+    int slot;
+    slot = int'(when % RING);
+    enable_at[slot] = 2'd1;
+  endfunction
+
+  // Activate
+  function automatic void do_activate(int group, int bank_in_group, int row);
+    int bank;
+    int oldest;
+    bank = 4 * group + bank_in_group;
+    if (bank_open[bank]) begin
+      fail($sformatf("%s: ACT to bank group %0d bank %0d, which has row %h open", label(), group,
+                     bank_in_group, open_row[bank]));
+    end
+    check_gap("tRP", last_precharge[bank], rule(int'(current.t_rp), int'(previous.t_rp), last_precharge[bank]));
+    for (int other = 0; other < 8; other++) begin
+      if (other == group) begin
+        check_gap("tRRD_L", last_group_activate[other],
+                  rule(int'(current.t_rrd_l), int'(previous.t_rrd_l), last_group_activate[other]));
+      end else begin
+        check_gap("tRRD_S", last_group_activate[other],
+                  rule(int'(current.t_rrd_s), int'(previous.t_rrd_s), last_group_activate[other]));
+      end
+    end
+    oldest = activate_slot;
+    check_gap("tFAW", activate_history[oldest],
+              rule(int'(current.t_faw), int'(previous.t_faw), activate_history[oldest]));
+    activate_history[oldest] = cycle;
+    activate_slot = (activate_slot + 1) % 4;
+    bank_open[bank] = 1'b1;
+    open_row[bank] = 16'(row);
+    last_activate[bank] = cycle;
+    last_group_activate[group] = cycle;
+  endfunction
+
+  // Read a BL16 burst of the open row
+  function automatic void do_read(int group, int bank_in_group, int burst);
+    int  bank;
+    int  latency;
+    int  enable_delay;
+    bank = 4 * group + bank_in_group;
+    if (!bank_open[bank]) begin
+      fail($sformatf("%s: READ to bank group %0d bank %0d, which is precharged", label(), group,
+                     bank_in_group));
+    end
+    check_gap("tRCD", last_activate[bank], rule(int'(current.t_rcd), int'(previous.t_rcd), last_activate[bank]));
+    for (int other = 0; other < 8; other++) begin
+      if (other == group) begin
+        check_gap("tCCD_L", last_group_read[other],
+                  rule(int'(current.t_ccd_l), int'(previous.t_ccd_l), last_group_read[other]));
+      end else begin
+        check_gap("tCCD_S", last_group_read[other],
+                  rule(int'(current.t_ccd_s), int'(previous.t_ccd_s), last_group_read[other]));
+      end
+      check_gap("one READ per two cycles", last_group_read[other], 2);
+    end
+    last_read[bank] = cycle;
+    last_group_read[group] = cycle;
+
+    // return both beats after the read latency
+    latency = effective(int'(current.t_rl));
+    enable_delay = effective(int'(current.t_rden));
+    schedule_beat(cycle + latency, beat_data(group, bank_in_group, int'(open_row[bank]), burst, 0));
+    schedule_beat(cycle + latency + 1, beat_data(group, bank_in_group, int'(open_row[bank]), burst, 1));
+    expect_enable(cycle + enable_delay);
+    expect_enable(cycle + enable_delay + 1);
+  endfunction
+
+  function automatic void check_precharge_bank(int bank);
+    if (bank_open[bank]) begin
+      check_gap("tRAS", last_activate[bank], rule(int'(current.t_ras), int'(previous.t_ras), last_activate[bank]));
+      check_gap("tRTP", last_read[bank], rule(int'(current.t_rtp), int'(previous.t_rtp), last_read[bank]));
+    end
+    bank_open[bank] = 1'b0;
+    last_precharge[bank] = cycle;
+  endfunction
+
+  // Refresh, all banks
+  function automatic void do_refresh();
+    for (int bank = 0; bank < 32; bank++) begin
+      if (bank_open[bank]) begin
+        fail($sformatf("%s: REFab with bank group %0d bank %0d open", label(), bank / 4, bank % 4));
+      end
+      check_gap("tRP before REFab", last_precharge[bank],
+                rule(int'(current.t_rp), int'(previous.t_rp), last_precharge[bank]));
+    end
+    last_refresh = cycle;
+    refresh_count++;
+    if (!refresh_armed) begin
+      refresh_armed = 1'b1;
+      refresh_epoch = cycle + longint'(POST_RESET_WAIT);
+      refresh_phase = 0;
+      owed = 0;
+    end else if (owed > -4) begin
+      owed--;
+    end
+  endfunction
+
+  function automatic int unsigned count_open_banks();
+    int unsigned count;
+    count = 0;
+    for (int bank = 0; bank < 32; bank++) begin
+      count += int'(bank_open[bank]);
+    end
+    return count;
+  endfunction
+
+  // Decode and check one core cycle of the command bus
+  function automatic void decode_command();
+    logic [4:0] code;
+    int         group;
+    int         bank_in_group;
+
+    if (!cs_p2 || !cs_p3 || address_p2 != '0 || address_p3 != '0) begin
+      fail($sformatf("%s: phases 2 and 3 must carry a deselect (cs %b%b, CA %h %h)", label(), cs_p2,
+                     cs_p3, address_p2, address_p3));
+    end
+    if (!cs_p1) begin
+      fail($sformatf("%s: CS_n low on phase 1", label()));
+    end
+    issued_now = !cs_p0;
+    refresh_now = 1'b0;
+    if (cs_p0) begin
+      if (address_p0 != '0 || address_p1 != '0) begin
+        fail($sformatf("%s: deselect with CA %h %h", label(), address_p0, address_p1));
+      end
+      return;
+    end
+
+    command_count++;
+    code = address_p0[4:0];
+    group = int'(address_p0[9:7]);
+    bank_in_group = int'(address_p0[6:5]);
+
+    // every command waits for the refresh to end
+    check_refresh_recovery();
+    if (!core_reset_n && cycle >= reset_fall + DFI_RESET_LATENCY) begin
+      fail($sformatf("%s: command %b while the core is in reset", label(), code));
+    end
+
+    // the first commands after a reset are PREab, then REFab
+    if (reset_seen && core_reset_n) begin
+      commands_since_reset++;
+      if (commands_since_reset == 1) begin
+        if (code != CODE_PREA) begin
+          fail($sformatf("%s: first command after the reset is %b, not PREab", label(), code));
+        end
+        if (cycle - reset_rise < POST_RESET_WAIT) begin
+          fail($sformatf("%s: PREab %0d cycles after the reset, before the %0d-cycle wait", label(),
+                         cycle - reset_rise, POST_RESET_WAIT));
+        end
+      end else if (commands_since_reset == 2 && code != CODE_REF) begin
+        fail($sformatf("%s: second command after the reset is %b, not REFab", label(), code));
+      end
+    end
+
+    case (code)
+      CODE_ACT: begin
+        if (address_p1[13:12] != 2'b00) begin
+          fail($sformatf("%s: ACT with R[17:16] set", label()));
+        end
+        do_activate(group, bank_in_group, int'({address_p1[11:0], address_p0[13:10]}));
+      end
+      CODE_READ: begin
+        if (address_p0[13:10] != '0 || address_p1[13:6] != '0) begin
+          fail($sformatf("%s: READ with reserved CA bits set (%h %h)", label(), address_p0, address_p1));
+        end
+        do_read(group, bank_in_group, int'(address_p1[5:0]));
+      end
+      CODE_PRE: begin
+        if (address_p0[13:10] != '0 || address_p1 != '0) begin
+          fail($sformatf("%s: PREpb with reserved CA bits set (%h %h)", label(), address_p0, address_p1));
+        end
+        check_precharge_bank(4 * group + bank_in_group);
+      end
+      CODE_PREA: begin
+        if (address_p0[13:5] != '0 || address_p1 != '0) begin
+          fail($sformatf("%s: PREab with reserved CA bits set (%h %h)", label(), address_p0, address_p1));
+        end
+        for (int bank = 0; bank < 32; bank++) begin
+          check_precharge_bank(bank);
+        end
+      end
+      CODE_REF: begin
+        if (address_p0[13:5] != '0 || address_p1 != '0) begin
+          fail($sformatf("%s: REFab with reserved CA bits set (%h %h)", label(), address_p0, address_p1));
+        end
+        do_refresh();
+        refresh_now = 1'b1;
+      end
+      default: begin
+        fail($sformatf("%s: unknown command code %b", label(), code));
+      end
+    endcase
+  endfunction
+
+  // Count refreshes owed since the first REFab after a reset
+  function automatic void account_refresh();
+    int interval;
+    if (!refresh_armed || cycle < refresh_epoch) begin
+      return;
+    end
+    interval = effective(int'(current.t_refi));
+    if (cycle < change_cycle + 64 && int'(previous.t_refi) > interval) begin
+      interval = int'(previous.t_refi);
+    end
+    refresh_phase++;
+    if (refresh_phase >= interval) begin
+      refresh_phase = 0;
+      owed++;
+      if (owed > owed_peak) begin
+        owed_peak = owed;
+      end
+      if (owed > 4) begin
+        fail($sformatf("%s: %0d refreshes owed, more than four", label(), owed));
+      end
+    end
+  endfunction
+
+  // Check rddata_en against the READs issued
+  function automatic void check_read_enable();
+    int   slot;
+    logic expected;
+    slot = int'(cycle % RING);
+    if (rddata_en_p0 != rddata_en_p1 || rddata_en_p0 != rddata_en_p2 || rddata_en_p0 != rddata_en_p3) begin
+      fail($sformatf("%s: rddata_en differs between phases (%b%b%b%b)", label(), rddata_en_p3,
+                     rddata_en_p2, rddata_en_p1, rddata_en_p0));
+    end
+    if (enable_at[slot] != 2'd2 && cycle >= reset_fall + DFI_RESET_LATENCY) begin
+      expected = enable_at[slot] == 2'd1;
+      if (rddata_en_p0 !== expected) begin
+        fail($sformatf("%s: rddata_en is %b, READs ask for %b", label(), rddata_en_p0, expected));
+      end
+    end
+    enable_at[slot] = 2'd0;
+  endfunction
+
+  // Drive the read data of the next cycle
+  function automatic void drive_read_data();
+    int           slot;
+    logic [255:0] data;
+    logic         valid;
+
+    slot = int'((cycle + 1) % RING);
+    valid = data_scheduled[slot];
+    if (valid) begin
+      data = data_at[slot];
+      data_scheduled[slot] = 1'b0;
+      pending--;
+      delivered_count++;
+    end else begin
+      for (int word = 0; word < 8; word++) begin
+        random_state = random_step(random_state);
+        data[32*word +: 32] = random_output(random_state);
+      end
+      if (inject_beat) begin
+        if (pending != 0) begin
+          fail($sformatf("%s: the bench injected a beat with READs outstanding", label()));
+        end
+        valid = 1'b1;
+        injected_count++;
+      end
+    end
+    rddata_w0 <= data[63:0];
+    rddata_w1 <= data[127:64];
+    rddata_w2 <= data[191:128];
+    rddata_w3 <= data[255:192];
+    rddata_valid_w0 <= valid;
+    rddata_valid_w1 <= valid;
+    rddata_valid_w2 <= valid;
+    rddata_valid_w3 <= valid;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (random_state == 0) begin
+      random_state = seed_state(seed, 64'(100 + RANK));
+    end
+
+    // follow configuration changes
+    if (timing != current) begin
+      previous = checking ? current : timing;
+      current = timing;
+      change_cycle = cycle;
+    end
+
+    // follow the core reset pin
+    if (!core_reset_n && (reset_fall < reset_rise || reset_fall == NEVER)) begin
+      reset_fall = cycle;
+      refresh_armed = 1'b0;
+    end
+    if (core_reset_n && reset_fall > reset_rise) begin
+      reset_rise = cycle;
+      reset_seen = checking;
+      commands_since_reset = 0;
+    end
+    if (!core_reset_n && cycle == reset_fall + DFI_RESET_LATENCY) begin
+      for (int slot = 0; slot < RING; slot++) begin
+        if (enable_at[slot] == 2'd1) begin
+          enable_at[slot] = 2'd2;
+        end
+      end
+    end
+
+    if (checking) begin
+      decode_command();
+      check_read_enable();
+      account_refresh();
+    end else begin
+      issued_now = 1'b0;
+      refresh_now = 1'b0;
+      for (int slot = 0; slot < RING; slot++) begin
+        enable_at[slot] = 2'd0;
+      end
+    end
+
+    // publish what this edge saw
+    command_issued <= issued_now;
+    refresh_issued <= refresh_now;
+    beats_pending <= pending;
+    beats_delivered <= delivered_count;
+    beats_injected <= injected_count;
+    refreshes <= refresh_count;
+    refresh_owed_peak <= owed_peak;
+    commands <= command_count;
+    open_banks <= count_open_banks();
+
+    drive_read_data();
+  end
+
+endmodule

@@ -231,10 +231,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set level [[$shape getTechLayer] getRoutingLevel]
-    if {$level > 5} {
-      miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {[$layer getRoutingLevel] > 5} {
+      miss "net [$net getName] is routed on [$layer getName]"
       break
     }
   }

@@ -53,15 +53,15 @@ set west_strip [expr {2 * $queue_width + $queue_channel + 2.0}]
 # The west column faces east and the east column, flush with the core
 # edge, faces west. Both stand near the north edge, away from the
 # return buffer. The macros block M1 to M4 and the partition routes
-# east-west only on M2 and M4, so the west column leaves 13-row gaps
+# east-west only on M2 and M4, so the west column leaves 17-row gaps
 # under its lower three macros for the wires between the scheduler and
-# the lanes, and both columns end 15 rows under the north edge, where
-# the wires to the north pins run along the edge. The top two macros
+# the lanes, and both columns keep 12 rows free under the north edge
+# and 8 above the south edge, where wires run along the edges. The top two macros
 # abut, since the index queue closes that gap from the west anyway. The
 # east column keeps the same rows, so both halves of the lanes see the
 # same wires.
-set column_gap [expr {13 * 0.270}]
-set column_y [expr {$core_y1 - 15 * 0.270 - 4 * $sum_height - 2 * $column_gap}]
+set column_gap [expr {17 * 0.270}]
+set column_y [expr {$core_y1 - 12 * 0.270 - 4 * $sum_height - 2 * $column_gap}]
 set column_rows {}
 foreach row {0 1 2 3} {
   lappend column_rows [expr {$column_y + $row * $sum_height + min($row, 2) * $column_gap}]
@@ -94,6 +94,7 @@ set lanes_x1 $east_x
 set x [expr {($lanes_x0 + $lanes_x1 - $group_width) / 2}]
 set x [place_at [lindex $return_buffer 0] $x $core_y0 MY]
 set x [place_at [lindex $return_buffer 1] [expr {$x + $buffer_width + $buffer_channel}] $core_y0 R0]
+
 # Keep the back-to-back pair a site apart: obstructions closer than
 # the metal spacing are a routing violation.
 set x [place_at [lindex $return_buffer 2] [expr {$x + $buffer_width + 0.054}] $core_y0 MY]

@@ -25,10 +25,10 @@ set core_width [expr {$die_width - 2 * $margin}]
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(RANK_UTILIZATION)}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 
-# Keep room for a column of four partial-sum macros, their two 13-row
-# routing gaps and the 15-row channel above them
+# Keep room for a column of four partial-sum macros, their two 17-row
+# routing gaps and the channels of 12 rows above and 8 rows below them
 set column_master [[ord::get_db] findMaster fakeregfile_128x64]
-set column_height [expr {4.0 * [$column_master getHeight] / $dbu + (2 * 13 + 15) * $row_height}]
+set column_height [expr {4.0 * [$column_master getHeight] / $dbu + (2 * 17 + 12 + 8) * $row_height}]
 set least_rows [expr {int(ceil($column_height / $row_height))}]
 if {$rows < $least_rows} {
   puts [format "Outline: %.1f%% utilization gives %d rows, but the partial-sum columns need %d" \

@@ -7,8 +7,15 @@ load_design $stage.odb $stage.sdc
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
+
+# Extract a routed stage
+# Extraction refuses a layout with shorts, which then falls back to the
+# estimate from global routing.
 if {[string index $stage 0] >= 5} {
-  estimate_parasitics -global_routing
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)}]} {
+    puts "report_paths: extraction refused, timing from the global-route estimate"
+    estimate_parasitics -global_routing
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -38,9 +38,11 @@ puts "SRAM clocks: [dict size $leaves] free-running leaf buffers"
 
 # Give each SRAM a clock buffer beside its pins, as a sibling of the
 # nearest leaf buffer
-# The new buffer copies that leaf's cell and input net, so the SRAM is
-# clocked at the registers' depth, and no leaf carries the macro's
-# heavy clock pins.
+# The new buffer takes that leaf's input net, so the SRAM is clocked at
+# the registers' depth, and no leaf carries the macro's heavy clock
+# pins (25 fF each). It is a BUFx12f of the leaf's threshold, since a
+# leaf-sized buffer on those pins clocked the SRAM 50 ps after its
+# registers at the fast corner and broke hold at its inputs.
 set macros [lsort -unique [lmap iterm $::sram_clock_pins { [$iterm getInst] getName }]]
 foreach macro_name $macros {
   set macro [$block findInst $macro_name]
@@ -61,7 +63,11 @@ foreach macro_name $macros {
     }
   }
 
-  set clock_buffer [odb::dbInst_create $block [$best getMaster] "${macro_name}_clock_buffer"]
+  set master [[ord::get_db] findMaster [regsub {^BUFx[0-9]+f?_} [[$best getMaster] getName] BUFx12f_]]
+  if {$master eq "NULL"} {
+    set master [$best getMaster]
+  }
+  set clock_buffer [odb::dbInst_create $block $master "${macro_name}_clock_buffer"]
   set clock_net [odb::dbNet_create $block "${macro_name}_clock"]
   $clock_net setSigType CLOCK
   foreach iterm [$best getITerms] {

@@ -20,5 +20,39 @@ write_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "WC"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Open the grid layers above the signal layers
+  # Only the supply straps lie there, and the LEF gives them as pins. The
+  # blanket obstruction on these layers would keep the next level from
+  # routing across the block between the straps.
+  set tech [ord::get_db_tech]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set stream [open $lef_file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set stream [open $lef_file w]
+  set in_obs 0
+  set skip 0
+  set opened {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer [$tech findLayer $name]
+      set skip [expr {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level}]
+      if {$skip} {
+        lappend opened $name
+      }
+    }
+    if {!$skip} {
+      puts $stream $line
+    }
+  }
+  close $stream
+  puts "views: obstructions left off [lsort -unique $opened]"
 }

@@ -16,6 +16,12 @@ CORNER_NAMES := WC TC BC
 # hook puts in.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
+# Leave out the crosstalk cures at a level that holds hardened blocks
+# Without this, laypnr buffers every net into or over the blocks after
+# global routing (RSZ-9972, RSZ-9976), although no limit asks for it,
+# and the incremental route then overflows.
+BLOCK_LEVEL_PARTS := -noise_cures 0
+
 # Rewrite a content sum only when its inputs change
 # A stage depends on the sum, not on the files, so that make redoes it
 # for a change of content and never for a new timestamp alone.
@@ -37,6 +43,9 @@ FORCE:
 # $(1) is the short name in target names, $(2) the design. The level
 # gives $(2)_RTL (sources, package first) and the LEF and slow-corner
 # Liberty files of its macros in $(2)_MACRO_LEFS and $(2)_MACRO_LIBS.
+# A level with hardened blocks names them in $(2)_BLOCKS, and the views
+# and scripts that its layout reads beyond the config's hooks in
+# $(2)_LAYOUT_INPUTS.
 # It keeps its layout settings in flow/$(2)/config.mk, its synthesis
 # and layout constraints in flow/$(2)/flow.sdc, and its sign-off modes
 # in constraints/$(2).
@@ -50,7 +59,8 @@ $(2)_REPORTS := $$($(2)_BUILD)/orfs/reports/asap7/$(2)/base
 $(2)_ORFS := $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$$($(2)_CONFIG) WORK_HOME=$(CURDIR)/$$($(2)_BUILD)/orfs \
   BUILD_DIR=$(CURDIR)/$$($(2)_BUILD) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
+  DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
+  $$(if $$($(2)_BLOCKS),PNR_AIM_PARTS="$(BLOCK_LEVEL_PARTS)")
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1)
 .PHONY: abstract-$(1) views-$(1) timing-$(1) image-$(1) check-floorplan-$(1)
@@ -79,7 +89,7 @@ $$($(2)_BUILD)/synth/$(2).v: $$($(2)_BUILD)/synth.sum
 # Floorplan, macros, taps, grid and scan swap
 $$($(2)_BUILD)/floorplan.sum: $$($(2)_BUILD)/synth/$(2).v FORCE
 	@$$(call update_sum,$$@,$$< $$($(2)_SDC) $$($(2)_CONFIG) $$(wildcard flow/$(2)/*.tcl) \
-	  $$(call stage_files,$$($(2)_CONFIG),$(FLOORPLAN_VARS)))
+	  $$(call stage_files,$$($(2)_CONFIG),$(FLOORPLAN_VARS)) $$($(2)_LAYOUT_INPUTS))
 
 $$($(2)_RESULTS)/2_floorplan.odb: $$($(2)_BUILD)/floorplan.sum
 	$$($(2)_ORFS) do-yosys do-1_synth do-floorplan

@@ -66,7 +66,17 @@
     "seconds": 40,
     "instance": "dut.u_rank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stream256",
+      "+test=drain",
+      "+test=small_bags",
+      "+test=registers",
+      "+test=refresh",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_sweep",
+      "+test=events",
+      "+test=mixed"
     ]
   },
   "spec": "doc/spec.rst",

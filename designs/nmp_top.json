@@ -77,7 +77,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stream256",
+      "+test=drain",
+      "+test=small_bags",
+      "+test=registers",
+      "+test=refresh",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_sweep",
+      "+test=events",
+      "+test=mixed"
     ]
   },
   "spec": "doc/spec.rst",

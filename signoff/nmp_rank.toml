@@ -27,7 +27,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["ix_*", "ps_*", "cfg_*", "st_*"]
+name = ["ix_*", "ps_*", "cfg_*", "st_*", "rst_n", "scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]

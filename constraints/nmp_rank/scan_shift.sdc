@@ -21,3 +21,12 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Interfaces
 source constraints/nmp_rank/ports.sdc
+
+# Shift budgets
+# The top's shift paths to and from a partition are short against the
+# 10 ns shift clock, so every port gets the 4 ns that the top allows
+# outside it.
+set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -162,7 +162,8 @@ only to a precharged bank. The bus is one READ per two cycles at most, since a
 BL16 burst takes two core cycles (tCCD_S is at least 2).
 
 Initialisation and updates. After each core reset the engine raises
-`dfi_init_start` and holds it until it sees `dfi_init_complete` high; it
+`dfi_init_start` and holds it for at least 8 cycles and until it then sees
+`dfi_init_complete` high; it
 issues no command while `dfi_init_complete` is low. In each refresh window the
 engine raises `dfi_ctrlupd_req` in the cycle after REFab and lowers it when
 tRFC ends; it then issues no command until `dfi_ctrlupd_ack` is low. When the

@@ -237,14 +237,24 @@ module sched_refresh (
     end
   end
 
-  // Request PHY initialisation until it reports complete
+  // Request PHY initialisation after every reset
+  // The request rises even when the PHY still reports complete from
+  // before the reset. It is held for 8 cycles, longer than the round trip
+  // through the port registers, so that a complete from before the
+  // request can't end it.
+  logic [2:0] init_wait;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_seen      <= 1'b0;
+      init_wait      <= 3'd0;
       dfi_init_start <= 1'b0;
     end else begin
-      init_seen      <= init_seen || dfi_init_complete;
-      dfi_init_start <= !(init_seen || dfi_init_complete);
+      if (dfi_init_start && (init_wait != 3'd7)) begin
+        init_wait <= init_wait + 3'd1;
+      end
+      init_seen      <= init_seen || (dfi_init_start && (init_wait == 3'd7) && dfi_init_complete);
+      dfi_init_start <= !init_seen;
     end
   end
 

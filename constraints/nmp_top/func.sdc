@@ -83,6 +83,13 @@ set_output_delay {*}$axi_edge 0 [get_ports {scan_out[16]}]
 set_false_path -from [get_ports {scan_in*}]
 set_false_path -to [get_ports {scan_out*}]
 
+# The partitions' scan inputs take shift data only, which the partitions
+# ignore while scan_en is low. Their timing models check them against clk
+# all the same, and the lockup latch ahead of each one launches on the
+# falling edge, so the setup check is left to the scan_shift mode. Hold
+# stays, since the latch is there for it.
+set_false_path -setup -to [get_pins {u_rank*/scan_in*}]
+
 # Core reset
 # rst_n is asynchronous at the pin and reaches only the first stage of its
 # synchronizer, which samples it on clk. It keeps its hold check, and the

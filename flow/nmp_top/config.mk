@@ -5,7 +5,6 @@ export DESIGN_NICKNAME = nmp_top
 export PLATFORM = asap7
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
 
 # Netlist and constraints
 # Synthesis keeps the partitions as black boxes, timed by their views.
@@ -37,15 +36,15 @@ export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RANK_SLOW_LIB)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RANK_FAST_LIB)
-export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/wire_rc.tcl
+export LAYER_PARASITICS_FILE = flow/scripts/wire_rc.tcl
 
 # Floorplan
 # The outline follows the partition's width, and the partitions sit
 # along the south edge with at most RANK_CHANNEL um between them.
 export RANK_CHANNEL = 10
 export RANK_SOUTH_GAP = 4
-export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_outline.tcl
-export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
+export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -56,17 +55,17 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 
 # Power grid
-export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export PDN_TCL = flow/scripts/top_pdn.tcl
 
 # Placement
 # The top's own logic fills a fifth of the north band, so it is kept dense
 # around its ports and macros rather than spread over the band.
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
-export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
+export PRE_CTS_TCL = flow/scripts/top_cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
@@ -77,4 +76,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_report.tcl
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_report.tcl

@@ -3,7 +3,21 @@
 # Load the stage and estimate its wires
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb $stage.sdc
+# Time a stage after the tree by the sign-off constraints when they are
+# given, so that layout-only margins don't show in the figures.
+# The flow names the constraints relative to its results folder.
+set sdc $stage.sdc
+if {[info exists ::env(REPORT_SDC)] && [string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+  set from [file split [file normalize $::env(RESULTS_DIR)]]
+  set to [file split [file normalize $::env(REPORT_SDC)]]
+  while {[llength $from] && [lindex $from 0] eq [lindex $to 0]} {
+    set from [lrange $from 1 end]
+    set to [lrange $to 1 end]
+  }
+  set sdc [file join {*}[lrepeat [llength $from] ..] {*}$to]
+}
+load_design $stage.odb $sdc
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
@@ -12,7 +26,7 @@ if {[string index $stage 0] >= 4} {
 # Extraction refuses a layout with shorts, which then falls back to the
 # estimate from global routing.
 if {[string index $stage 0] >= 5} {
-  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)}]} {
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing}]} {
     puts "report_paths: extraction refused, timing from the global-route estimate"
     estimate_parasitics -global_routing
   }

@@ -108,7 +108,7 @@ puts "Floorplan: keep-out from x $keepout_left to $keepout_right um, y $keepout_
 
 # Keep the passage under the keep-out free of cells
 # Every net between the two halves of the north band that does not climb
-# over the partitions runs through the 8 um between the keep-out and the
+# over the partitions runs through the passage between the keep-out and the
 # partitions, so the placer may not fill it or its mouths.
 set mouth 10.0
 set passage [list [to_dbu [expr {$keepout_left - $mouth}]] [to_dbu $band_bottom] \
@@ -135,10 +135,16 @@ foreach inst $stage_rams {
 }
 
 # Place the result buffer under the res_ pins
+# Each buffer is set a third of an M5 pitch off the M5 tracks. Its M4 pins
+# stand in one column at the west edge, between the supply rails, and where
+# an M5 track runs right over that column the router drops a via onto every
+# pin, whose ends clash with the rails (about 300 violations per buffer).
+# Off the tracks, it reaches the pins along M4.
 set result_rams [instances_of fakeregfile_128x64]
-set macro_pitch 22.0
+set m5_pitch 0.048
+set macro_pitch [expr {459 * $m5_pitch}]
 set file_height [expr {[[[lindex $result_rams 0] getMaster] getHeight] / double($dbu)}]
-set file_x [snap [expr {($keepout_right + $die_width) / 2 - 1.5 * $macro_pitch}] $grid]
+set file_x [expr {[snap [expr {($keepout_right + $die_width) / 2 - 1.5 * $macro_pitch}] $m5_pitch] + $m5_pitch / 3}]
 set file_y [snap [expr {$band_bottom + ($band_height - $file_height) / 2}] $grid]
 foreach inst $result_rams {
   $inst setOrient R0
@@ -200,6 +206,9 @@ set west_top [expr {$die_height - 2}]
 place_row [lreverse $west_ports] M4 west [expr {$west_top - [llength $west_ports] * $west_step}] $west_top
 
 # Put each DFI port straight under the partition pin that it feeds
+# Each port is exactly as wide as the wire that reaches it. Wider ports on
+# M3 broke the layer's width table, and the wire ends fell short of the
+# minimum area once the port shapes were taken away.
 foreach inst $ranks {
   set count 0
   foreach iterm [$inst getITerms] {
@@ -211,8 +220,9 @@ foreach inst $ranks {
       set mpin [lindex [[$iterm getMTerm] getMPins] 0]
       set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
       set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+      set width [expr {[$layer getWidth] / double($dbu)}]
       place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x 0] \
-        -pin_size {0.024 0.48} -force_to_die_boundary
+        -pin_size [list $width 0.48] -force_to_die_boundary
       incr count
     }
   }

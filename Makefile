@@ -2,6 +2,7 @@
 
 .DEFAULT_GOAL := help
 include tools/flow.mk
+include tools/eqcheck.mk
 
 # Rank partition sources and macros
 nmp_rank_RTL := rtl/common/nmp_pkg.sv \
@@ -12,7 +13,30 @@ nmp_rank_MACRO_LEFS := $(foreach name,$(nmp_rank_MACROS),$(FLOW_HOME)/platforms/
 nmp_rank_MACRO_LIBS := $(foreach name,$(nmp_rank_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 $(eval $(call level_flow,rank,nmp_rank))
 
+# Top level sources, macros and the partition's abstract
+# The partition is a black box of the top, read from its views, which
+# `make abstract-rank` writes.
+nmp_rank_VIEWS := build/nmp_rank/views
+nmp_top_RTL := rtl/common/nmp_pkg.sv \
+  $(sort $(filter-out rtl/common/nmp_pkg.sv,$(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv))
+nmp_top_MACROS := fakeram_256x64 fakeregfile_128x64
+nmp_top_MACRO_LEFS := $(foreach name,$(nmp_top_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
+  $(nmp_rank_VIEWS)/nmp_rank.lef
+nmp_top_MACRO_LIBS := $(foreach name,$(nmp_top_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib) \
+  $(nmp_rank_VIEWS)/nmp_rank_WC.lib
+nmp_top_BLOCKS := nmp_rank
+nmp_top_LAYOUT_INPUTS := $(nmp_rank_VIEWS)/nmp_rank.lef $(nmp_rank_VIEWS)/nmp_rank_WC.lib $(nmp_rank_VIEWS)/nmp_rank_BC.lib \
+  flow/scripts/scan_swap.tcl
+$(eval $(call level_flow,top,nmp_top))
+
 .PHONY: help
 help:
 	@echo "make synth-rank floorplan-rank place-rank cts-rank route-rank gds-rank"
 	@echo "make abstract-rank views-rank timing-rank image-rank check-floorplan-rank"
+	@echo "make synth-top floorplan-top place-top cts-top route-top timing-top image-top"
+
+# Continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -16,11 +16,10 @@ CORNER_NAMES := WC TC BC
 # hook puts in.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
-# Leave out the crosstalk cures at a level that holds hardened blocks
-# Without this, laypnr buffers every net into or over the blocks after
-# global routing (RSZ-9972, RSZ-9976), although no limit asks for it,
-# and the incremental route then overflows.
-BLOCK_LEVEL_PARTS := -noise_cures 0
+# Hook for the global route of a level that holds hardened blocks
+# PNR_AIM_PARTS on the stock flow's command line was seen to change
+# nothing, so the setting goes in through the flow's pre-route hook.
+BLOCK_LEVEL_HOOK := tools/block_level.tcl
 
 # Rewrite a content sum only when its inputs change
 # A stage depends on the sum, not on the files, so that make redoes it
@@ -60,7 +59,7 @@ $(2)_ORFS := $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$$($(2)_CONFIG) WORK_HOME=$(CURDIR)/$$($(2)_BUILD)/orfs \
   BUILD_DIR=$(CURDIR)/$$($(2)_BUILD) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
-  $$(if $$($(2)_BLOCKS),PNR_AIM_PARTS="$(BLOCK_LEVEL_PARTS)")
+  $$(if $$($(2)_BLOCKS),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(BLOCK_LEVEL_HOOK))
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1)
 .PHONY: abstract-$(1) views-$(1) timing-$(1) image-$(1) check-floorplan-$(1)
@@ -113,7 +112,7 @@ $$($(2)_RESULTS)/4_cts.odb: $$($(2)_BUILD)/cts.sum
 # Global and detailed routing
 $$($(2)_BUILD)/route.sum: $$($(2)_RESULTS)/4_cts.odb FORCE
 	@$$(call update_sum,$$@,$$< $$($(2)_SDC) $$($(2)_CONFIG) \
-	  $$(call stage_files,$$($(2)_CONFIG),$(ROUTE_VARS)))
+	  $$(call stage_files,$$($(2)_CONFIG),$(ROUTE_VARS)) $$(if $$($(2)_BLOCKS),$(BLOCK_LEVEL_HOOK)))
 
 $$($(2)_RESULTS)/5_route.odb: $$($(2)_BUILD)/route.sum
 	$$($(2)_ORFS) do-route
@@ -151,7 +150,8 @@ views-$(1): abstract-$(1)
 timing-$(1):
 	$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_paths.tcl \
 	  RUN_LOG_NAME_STEM=timing_$$(or $$(STAGE),3_place) CORNERS="WC BC" \
-	  REPORT_STAGE=$$(or $$(STAGE),3_place) REPORT_DIR=$(CURDIR)/$$($(2)_BUILD)/timing
+	  REPORT_STAGE=$$(or $$(STAGE),3_place) REPORT_DIR=$(CURDIR)/$$($(2)_BUILD)/timing \
+	  REPORT_SDC=$(CURDIR)/constraints/$(2)/func.sdc
 
 # Picture of a saved stage
 # The layout tool draws none, so the viewer reads the stage as DEF.

@@ -49,8 +49,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/scripts/sram_clock_detach.tcl
 export POST_CTS_TCL = flow/scripts/sram_clock_attach.tcl
 # Hold inside a partition reads a few picoseconds worse in flat timing
-# of the top than alone, so repair leaves that much in hand.
-export HOLD_SLACK_MARGIN = 6
+# of the top than alone, and the port paths move by up to 10 ps when the
+# sign-off constraints take their budgets from the built tree, so repair
+# keeps 15 ps in hand. The SRAM inputs keep more, by their clock pins'
+# uncertainty in flow.sdc.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -29,3 +29,19 @@ source constraints/nmp_rank/ports.sdc
 set scan_controls [get_ports {scan_en test_mode}]
 set_multicycle_path 10 -setup -from $scan_controls
 set_multicycle_path 9 -hold -from $scan_controls
+
+# Hold at the SRAM inputs
+# Repair before routing reads the SRAM inputs' hold about 35 ps better
+# than the extracted layout at the fast corner, because the wires of the
+# SRAM clock buffers are not known yet. The layout keeps 60 ps more hold
+# in hand at those inputs alone; sign-off times them with the plain 8 ps.
+set sram_clock_pins {}
+foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach name {clk rclk wclk} {
+    set pin [get_pins -quiet [get_full_name $sram]/$name]
+    if {[llength $pin]} {
+      lappend sram_clock_pins $pin
+    }
+  }
+}
+set_clock_uncertainty -hold 68 $sram_clock_pins

@@ -25,8 +25,8 @@ row says so.
      - Beats go to the lanes in arrival order. Buffer space is reserved before
        each READ, READs of one bag and burst offset are kept three READs
        apart, and ``lane_feed`` holds a beat whose word is still in the loop.
-     - rows256. The assertion that no word is read while an older write to it
-       is pending is not built yet.
+     - stream256. The assertion that no word is read while an older write to
+       it is pending is not built yet.
    * - R2
      - At full rate the only read-free cycles of the partial-sum memory pass
        before the top's pull arrives, so finished bags pile up until all 16
@@ -34,7 +34,8 @@ row says so.
      - Serious
      - A written bit per word, drain reads in read-free and idle cycles, and
        a wait of at most 8 cycles after which the drain takes a lane cycle.
-     - bags16, smallbags
+     - drain, small_bags. The drain still takes lane cycles at full rate: the
+       workload misses the throughput goal (``signoff/pending``).
    * - R3
      - Four read-add-write passes and the output reads keep the 1R1W result
        buffer busy 80 cycles a bag, which limits small bags.
@@ -42,18 +43,19 @@ row says so.
      - The first partial is written without a read and the last one's sum
        goes straight to the result stream, 48 cycles a bag. The bag-size
        bounds are in the specification.
-     - smallbags
+     - small_bags
    * - R4
      - Row lengths that are odd multiples of 16 elements waste half a burst.
      - Minor
      - Row lengths in steps of 32 elements. Other values of ``ROW_LEN`` are
        ignored.
-     - rowlen
+     - registers
    * - R5
      - A lane count between 9 and 15 still takes two cycles a beat.
      - Minor
      - ``LANES`` is 8 or 16.
-     - lanes8 and the default build
+     - The bench built with ``NMP_LANES`` defined as 8, by hand; no target
+       runs it yet
    * - R6
      - After a core reset the first ACT can reach an open bank or fall inside
        tRFC, and a read still in the PHY is matched to a new tag.
@@ -61,27 +63,27 @@ row says so.
      - Recovery waits, drops untagged data, issues PREab and REFab, then takes
        packets. The longest reset that keeps DRAM data is stated, and no PHY
        update may be in progress at reset.
-     - reset_core, reset_min
+     - core_reset, reset_sweep
    * - R7
      - Two hot rows read every few cycles never allow a PRE, so refresh is
        held off past the DDR5 limit.
      - Serious
      - When refresh is due, no READ of an unstarted row, PREab as soon as
        tRTP and tRAS allow, and a counter that forces refresh at four owed.
-     - hotrows
+     - refresh
    * - R8
      - An AXI reset, or a half-written update, changed the running
        configuration.
      - Serious
      - The shadow loads only on apply, ``dispatch`` holds packets until it has
        loaded, and an AXI reset never touches it.
-     - reset_axi, apply
+     - axi_reset, registers, reset_sweep
    * - R9
      - A one-cycle event from the core, launched between two ``axi_clk``
        edges, is never sampled.
      - Moderate
      - Every event into ``axi_regs`` is held until the AXI side takes it.
-     - axi_phase. The NaN event exists only with the second ECO.
+     - events, reset_sweep. The NaN event exists only with the second ECO.
    * - R10
      - With a point source per bump the top's drop alone is above its share of
        the 3% limit.
@@ -120,35 +122,35 @@ row says so.
      - ``ps_release`` for each bag to all four partitions clears ``ps_done``
        and ``ps_empty``. The ID is reused only after all four done flags are
        low.
-     - bagreuse
+     - drain, events
    * - S2
      - A PRE closed a row that was half read. Refresh then waited for that row
        without end, since it allows no ACT for unstarted rows.
      - Serious
      - A PRE to a bank waits while an entry that started on its open row still
        has READs left.
-     - hotrows, and the pick-pipeline model of ``make model``
+     - refresh, and the pick-pipeline model of ``make model``
    * - S3
      - An apply during an open bag could deadlock, or change the row length in
        the middle of a bag.
      - Serious
      - An apply is accepted only with no bag open or in flight, and then loads
        at once. Otherwise ``ERR.APPLY_REJECT`` is set.
-     - apply
+     - registers
    * - S4
      - The shadow had no defined state after a core reset.
      - Serious
      - It returns to defaults that are safe for every supported DRAM. Recovery
        and refresh run with them, and no packet is taken until firmware
        applies.
-     - reset_core, reset_min
+     - core_reset, reset_sweep
    * - S5
      - A reset asserted asynchronously reached synchronous-reset flops inside
        their setup window.
      - Moderate
      - Both reset synchronizers are plain flops, so assertion and release act
        on a clock edge. Their latency is part of the minimum reset lengths.
-     - reset_min, crossings, slack
+     - reset_sweep, crossings, slack
    * - S6
      - The pick loop had free area for the starvation cap but no reserved
        slack.

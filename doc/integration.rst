@@ -13,15 +13,16 @@ Views
 `make route-top` builds the top from the RTL, and `make abstract-rank`
 writes the partition's views that the top is built with:
 
-=================================== =========================================
-File                                Contents
-=================================== =========================================
-`build/nmp_rank/views/nmp_rank.lef` Partition abstract, pins on M3 at the
-                                    north and south edges, supply pins on M6
+====================================== ======================================
+File                                   Contents
+====================================== ======================================
+`build/nmp_rank/views/nmp_rank.lef`    Partition abstract, pins on M3 at the
+                                       north and south edges, supply pins on
+                                       M6
 `build/nmp_rank/views/nmp_rank_WC.lib` Partition timing at SS, 0.63 V, 100 C
 `build/nmp_rank/views/nmp_rank_BC.lib` Partition timing at FF, 0.77 V, 25 C
-`build/nmp_top/synth/nmp_top.v`     Synthesized netlist of the top
-=================================== =========================================
+`build/nmp_top/synth/nmp_top.v`        Synthesized netlist of the top
+====================================== ======================================
 
 The GDS, final netlist, SPEF and SDC of each level are written by the sign-off
 run under `build/signoff/<level>/`. None of them is committed. Each is

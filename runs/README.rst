@@ -1,0 +1,36 @@
+Runs
+====
+
+.. default-role:: literal
+
+Each row is a run that decided something. Slack is the flow's own timing at
+the stage reached, by the sign-off constraints on extracted wires once
+routed; no whole sign-off run has been made yet. Area is the standard-cell
+area or utilization that the run gave.
+
+============================== ======== ========= ======== ======== ======== ========== ========== ===============
+Run                            Commit   Stage     WNS (ps) TNS (ps) Hold     Overflow   Router DRC Area
+============================== ======== ========= ======== ======== ======== ========== ========== ===============
+rank, first placement          3251093  placed    +15.2    0        n/a      n/a        n/a        60.8% of core
+rank, floorplan walls          769ecb0  routed    +51.4    0        -28.2    none       0          62.1%, 54,497
+rank, hold margin 45 ps        769ecb0  routed    +7.3     0        +27.8    none       0          69.6%, 73,376
+rank, SRAM hold margin         6691f56  routed    +22.7    0        +13.8    none       0          64.5%, 59,768
+top, stand-in abstract         a191e50  placed    -158.5   -15,200  n/a      17,042     n/a        23% of band
+top, partition views           c35b5f8  routed    +36.4    0        +9.6     none       0          67.5%, 54,471
+bench workload                 91103fc  RTL       n/a      n/a      n/a      n/a        n/a        n/a
+============================== ======== ========= ======== ======== ======== ========== ========== ===============
+
+The bench's workload run at commit 91103fc gave 130.45 GB/s between
+refreshes and 117.24 GB/s over whole refresh intervals.
+
+Records:
+
+- `rank-floorplan.rst`: routing gaps in the partial-sum columns, and the
+  SRAM clock buffers.
+- `rank-hold.rst`: hold at the SRAM inputs after extraction.
+- `top-route.rst`: the top's first runs, its long paths, and routing over
+  the partitions.
+- `bench-workload.rst`: the throughput miss and its cause.
+
+`nmp_rank_route.png` is the routed partition of commit 6691f56, drawn by
+`make image-rank STAGE=5_route`.

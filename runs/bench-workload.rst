@@ -1,0 +1,48 @@
+Workload throughput: the drain takes lane cycles
+================================================
+
+The bench's workload run (``+test=workload``: bags of 64 indices of
+128-element rows spread over ranks, bank groups and banks, DDR5-8400 timing)
+on the RTL of commit e5200ea, through the sign-off command's bench check
+(``signoff run signoff/nmp_top.toml --only lock,design,bench``)::
+
+   PASS  bench        15 of 15 items passed, 229 s
+   figures: bench_lanes=16 bench_module_gbps=130.45 bench_module_gbps_avg=117.24
+
+The locked goal ``gbps_per_lane`` needs 8.375, and the run gives
+130.45 / 16 = 8.15. A probe of each partition over the measured window gave:
+
+========================================== ======= ======= ======= =======
+Per partition, 2,000-cycle window          Rank 0  Rank 1  Rank 2  Rank 3
+========================================== ======= ======= ======= =======
+READs issued, of 1,000 slots               977     964     977     960
+READ slots lost to tag room                27      72      46      79
+Lane cycles issued, of 2,000               1925    1898    1922    1892
+Lane cycles taken by the drain             53      83      76      83
+Lane holds for the partial-sum loop        4       19      2       25
+========================================== ======= ======= ======= =======
+
+At 16 lanes the partial-sum read port is busy in every cycle in which a beat
+adds to a written word. A bag of 16 rows per partition needs 120 such reads
+and 8 drain reads every 128 cycles, and the only read-free cycles are the
+8 first-touch beats of the next bag's first row. The top pulls a partial only
+once all four partitions report the bag finished, 40 to 50 cycles after those
+free cycles have passed, so most drain reads wait their 8 cycles and then take
+a lane cycle. The return buffer then backs up, and the scheduler loses READ
+slots for lack of tag room. The DRAM side and the host stimulus are not the
+limit (``idx_valid`` high in 99.2% of cycles, no wait on ``ix_ready``).
+
+Longer drain waits were tried in a scratch copy (seed 1): 16 cycles gave
+132.67 GB/s, 24 gave 133.83 and 32 gave 134.15, but from 32 up the drain
+holds bag IDs so long that dispatch stalls on busy bags, and the average over
+refresh intervals falls (119.70 at 32, about 108 from 64 up). At 32 seed 2
+missed the goal. None of these was taken into the design.
+
+The window that the bench measures starts about 600 cycles after the first
+packet, while the return buffer and queues are still filling; a window later
+in the run reads about 1.5% lower (about 128.5 GB/s). The miss stands in
+``signoff/pending``. The fix is in the architecture: the drain must be able to
+use the next bag's first-touch cycles, either by reading a finished bag into
+a buffer as soon as it is done locally (8 words of 512 bits a partition) or
+by letting the top send its pull when a bag closes. Either change goes
+through the design review first.

@@ -85,9 +85,10 @@
       "+test=refresh",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
       "+test=events",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,11 +33,9 @@ module nmp_dram_rank
   output logic           rddata_valid_w3,
 
   input  logic           inject_beat,
-  output logic           command_issued,
   output logic           refresh_issued,
   output int unsigned    beats_pending,
   output int unsigned    beats_delivered,
-  output int unsigned    beats_injected,
   output int unsigned    open_banks,
   output int unsigned    refreshes,
   output int             refresh_owed_peak,
@@ -88,10 +86,8 @@ module nmp_dram_rank
   int              commands_since_reset = 0;
 
   // Counters, published after each edge
-  logic            issued_now = 1'b0;
   logic            refresh_now = 1'b0;
   int unsigned     delivered_count = 0;
-  int unsigned     injected_count = 0;
   int unsigned     refresh_count = 0;
   int unsigned     command_count = 0;
   int              owed_peak = 0;
@@ -130,11 +126,9 @@ module nmp_dram_rank
     rddata_valid_w1 = 1'b0;
     rddata_valid_w2 = 1'b0;
     rddata_valid_w3 = 1'b0;
-    command_issued = 1'b0;
     refresh_issued = 1'b0;
     beats_pending = 0;
     beats_delivered = 0;
-    beats_injected = 0;
     open_banks = 0;
     refreshes = 0;
     refresh_owed_peak = 0;
@@ -308,7 +302,6 @@ module nmp_dram_rank
     if (!cs_p1) begin
       fail($sformatf("%s: CS_n low on phase 1", label()));
     end
-    issued_now = !cs_p0;
     refresh_now = 1'b0;
     if (cs_p0) begin
       if (address_p0 != '0 || address_p1 != '0) begin
@@ -448,7 +441,6 @@ module nmp_dram_rank
           fail($sformatf("%s: the bench injected a beat with READs outstanding", label()));
         end
         valid = 1'b1;
-        injected_count++;
       end
     end
     rddata_w0 <= data[63:0];
@@ -500,7 +492,6 @@ module nmp_dram_rank
       check_read_enable();
       account_refresh();
     end else begin
-      issued_now = 1'b0;
       refresh_now = 1'b0;
       for (int slot = 0; slot < RING; slot++) begin
         enable_at[slot] = 2'd0;
@@ -508,11 +499,9 @@ module nmp_dram_rank
     end
 
     // publish what this edge saw
-    command_issued <= issued_now;
     refresh_issued <= refresh_now;
     beats_pending <= pending;
     beats_delivered <= delivered_count;
-    beats_injected <= injected_count;
     refreshes <= refresh_count;
     refresh_owed_peak <= owed_peak;
     commands <= command_count;

@@ -17,7 +17,6 @@ module nmp_host_driver
   output logic [255:0]    idx_data,
 
   output int unsigned     packets_sent,
-  output int unsigned     beats_sent,
   output logic            idle
 );
 
@@ -32,13 +31,11 @@ module nmp_host_driver
   longint          reset_rise = -1_000_000;
 
   int unsigned     packet_count = 0;
-  int unsigned     beat_count = 0;
 
   initial begin
     idx_valid = 1'b0;
     idx_data = '0;
     packets_sent = 0;
-    beats_sent = 0;
     idle = 1'b1;
   end
 
@@ -130,7 +127,6 @@ module nmp_host_driver
 
     // finish a transfer
     if (idx_valid && idx_ready) begin
-      beat_count++;
       count_packets(idx_data);
       if (aligned_active && idx_data == aligned_beat) begin
         aligned_cycle = cycle;
@@ -164,7 +160,6 @@ module nmp_host_driver
     idx_valid <= valid_next;
 
     packets_sent <= packet_count;
-    beats_sent <= beat_count;
     idle <= packet_queue.size() == 0 && !valid_next && !aligned_active;
     cycle <= cycle + 1;
   end

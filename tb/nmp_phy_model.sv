@@ -99,13 +99,11 @@ module nmp_phy_model
     command = checking && !cs_p0;
     refresh = command && address_p0[4:0] == 5'b10011;
 
-    // Initialisation: complete follows start after a delay, and a new start
-    // while complete is high drops it for a while
-    if (init_start && !start_previous) begin
+    // Initialisation: complete follows start after a delay. A start while
+    // complete is high leaves it high, since the engine may take a complete
+    // that it already sees as the answer and lower start at once.
+    if (init_start && !start_previous && !init_complete) begin
       init_countdown = random_below(int'(policy.init_delay) + 1);
-      if (init_complete && init_countdown > 0) begin
-        init_complete <= 1'b0;
-      end
     end
     if (init_countdown == 0) begin
       init_complete <= 1'b1;

@@ -14,7 +14,6 @@ module nmp_result_monitor
   output logic            res_ready,
   input  logic            res_last,
 
-  output int unsigned     beats_received,
   output int unsigned     rows_received
 );
 
@@ -22,12 +21,10 @@ module nmp_result_monitor
   longint unsigned random_state = 0;
   longint          reset_fall = -1_000_000;
   longint          reset_rise = -1_000_000;
-  int unsigned     beat_count = 0;
   int unsigned     row_count = 0;
 
   initial begin
     res_ready = 1'b0;
-    beats_received = 0;
     rows_received = 0;
   end
 
@@ -64,7 +61,6 @@ module nmp_result_monitor
 
     // count transfers
     if (core_reset_n && res_valid && res_ready) begin
-      beat_count++;
       if (res_last) begin
         row_count++;
       end
@@ -72,7 +68,6 @@ module nmp_result_monitor
 
     // take results at a random rate
     res_ready <= !hold && random_below(100) < int'(ready_percent);
-    beats_received <= beat_count;
     rows_received <= row_count;
     cycle <= cycle + 1;
   end

@@ -23,8 +23,7 @@ module nmp_scoreboard
   output int unsigned   rows_compared,
   output int unsigned   rows_outstanding,
   output int unsigned   packets_dropped,
-  output int unsigned   bags_open,
-  output longint        last_compare_cycle
+  output int unsigned   bags_open
 );
 
   longint       cycle = 0;
@@ -43,7 +42,6 @@ module nmp_scoreboard
   int unsigned  closed_total = 0;
   int unsigned  compared_total = 0;
   int unsigned  dropped_total = 0;
-  longint       compare_cycle = 0;
 
   element_sum_t sums[256];
 
@@ -53,7 +51,6 @@ module nmp_scoreboard
     rows_outstanding = 0;
     packets_dropped = 0;
     bags_open = 0;
-    last_compare_cycle = 0;
   end
 
   function automatic void flush();
@@ -114,7 +111,6 @@ module nmp_scoreboard
     count = closed_count.pop_front();
     bursts = closed_bursts.pop_front();
     elements = 32 * bursts;
-    compare_cycle = cycle;
 
     if (row_bag != bag) begin
       fail($sformatf("result row in cycle %0d is for bag %0d, the next closed bag is %0d", cycle, row_bag, bag));
@@ -209,7 +205,6 @@ module nmp_scoreboard
     rows_outstanding <= closed_bag.size();
     packets_dropped <= dropped_total;
     bags_open <= open_count;
-    last_compare_cycle <= compare_cycle;
     cycle <= cycle + 1;
   end
 

@@ -23,7 +23,6 @@ module tb_nmp;
   logic            rst_n = 1'b0;
   logic            s_axi_aresetn = 1'b0;
   logic            checking = 1'b0;
-  longint          core_reset_fall = 0;
   longint          core_reset_rise = 0;
 
   // Host streams
@@ -90,11 +89,9 @@ module tb_nmp;
   logic            expect_dropped = 1'b0;
 
   // Model outputs
-  logic            rank_command[4];
   logic            rank_refresh[4];
   int unsigned     rank_pending[4];
   int unsigned     rank_delivered[4];
-  int unsigned     rank_injected[4];
   int unsigned     rank_open_banks[4];
   int unsigned     rank_refreshes[4];
   int              rank_owed_peak[4];
@@ -103,16 +100,13 @@ module tb_nmp;
   int unsigned     phy_controller_updates[4];
   int unsigned     phy_phy_updates[4];
   int unsigned     host_packets;
-  int unsigned     host_beats;
   logic            host_idle;
-  int unsigned     result_beats;
   int unsigned     result_rows;
   int unsigned     bags_closed;
   int unsigned     rows_compared;
   int unsigned     rows_outstanding;
   int unsigned     packets_dropped;
   int unsigned     bags_open;
-  longint          last_compare_cycle;
   longint          write_taken_cycle;
   longint          read_taken_cycle;
 
@@ -330,11 +324,9 @@ module tb_nmp;
       .rddata_valid_w2   (dfi_rddata_valid[rank][2]),
       .rddata_valid_w3   (dfi_rddata_valid[rank][3]),
       .inject_beat       (inject_beat[rank]),
-      .command_issued    (rank_command[rank]),
       .refresh_issued    (rank_refresh[rank]),
       .beats_pending     (rank_pending[rank]),
       .beats_delivered   (rank_delivered[rank]),
-      .beats_injected    (rank_injected[rank]),
       .open_banks        (rank_open_banks[rank]),
       .refreshes         (rank_refreshes[rank]),
       .refresh_owed_peak (rank_owed_peak[rank]),
@@ -378,7 +370,6 @@ module tb_nmp;
     .idx_ready          (idx_ready),
     .idx_data           (idx_data),
     .packets_sent       (host_packets),
-    .beats_sent         (host_beats),
     .idle               (host_idle)
   );
 
@@ -392,7 +383,6 @@ module tb_nmp;
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_last       (res_last),
-    .beats_received (result_beats),
     .rows_received  (result_rows)
   );
 
@@ -413,8 +403,7 @@ module tb_nmp;
     .rows_compared      (rows_compared),
     .rows_outstanding   (rows_outstanding),
     .packets_dropped    (packets_dropped),
-    .bags_open          (bags_open),
-    .last_compare_cycle (last_compare_cycle)
+    .bags_open          (bags_open)
   );
 
   nmp_axi_master u_axi (
@@ -601,7 +590,6 @@ module tb_nmp;
   task automatic assert_core_reset();
     @(negedge clk);
     rst_n = 1'b0;
-    core_reset_fall = cycle;
     awaiting_apply = 1'b1;
     apply_write_pending = 1'b0;
     active_config = default_config();
@@ -641,7 +629,6 @@ module tb_nmp;
     end
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    core_reset_fall = 0;
     repeat (DFI_RESET_LATENCY + 2) @(negedge clk);
     checking = 1'b1;
     repeat (CORE_RESET_MINIMUM - DFI_RESET_LATENCY - 3) @(negedge clk);

@@ -43,7 +43,8 @@ row says so.
      - The first partial is written without a read and the last one's sum
        goes straight to the result stream, 48 cycles a bag. The bag-size
        bounds are in the specification.
-     - small_bags
+     - small_bags, which measures 80% of the module rate at 24 indices and
+       29% at 8: the bound is not met yet (drain cost, see R2)
    * - R4
      - Row lengths that are odd multiples of 16 elements waste half a burst.
      - Minor

@@ -412,6 +412,14 @@ bound, at 144 indices. The lane cycles that the drain takes cost up to 4/N of
 the rate for bags of N indices spread evenly, 6.25% at the workload's 64
 indices, which is more than the target leaves.
 
+Measured, at commit a9aaffc. The workload run gives 130.45 GB/s between
+refreshes, 2.7% short of the target, and 117.24 GB/s over whole refresh
+intervals. The small_bags run reaches 80% of the module rate with bags of 24
+indices and 29% with bags of 8, so the bound of 24 indices above does not
+hold yet. At full lane load most read-free cycles of the partial-sum memory
+come before a partition reports the bag finished, so neither a longer drain
+wait nor an earlier pull recovers them. The Runs records give the figures.
+
 Resets
 ------
 

@@ -38,6 +38,30 @@ holds bag IDs so long that dispatch stalls on busy bags, and the average over
 refresh intervals falls (119.70 at 32, about 108 from 64 up). At 32 seed 2
 missed the goal. None of these was taken into the design.
 
+A second attempt let ``reduce`` pull each partition of the head bag as soon
+as that partition reports the bag done, instead of waiting for all four (a
+patch on commit 9fd9d25, not taken). The pulls then reached the partitions 5
+to 9 cycles after ``ps_done``, and all eleven runs passed, but the rate did
+not move:
+
+====== ================== ================== ====================
+Seed   module_gbps before module_gbps after  Steady rate, after
+====== ================== ================== ====================
+1      130.45             130.34             0.958 to 0.961
+2      130.72             130.42             0.958 to 0.963
+3      130.82             129.90             0.955 to 0.963
+4      129.63             129.63             0.954 to 0.960
+====== ================== ================== ====================
+
+A probe of ``ps_done``, the pulls and the drain showed why: of about 430
+read-free cycles per partition between cycles 2,000 and 10,000, about 55% fall
+within the 60 cycles before ``ps_done`` rises, because the next bag's
+first-touch beats interleave with the finishing bag's last rows. Only about 20
+per partition fall within 6 cycles after it. So no pull from the top, and no
+buffer filled when a bag is done locally, can reach them. The drain needs a
+port of its own time: read-free cycles after the bag finishes, or a way to
+read a finished word while its last beats are still arriving.
+
 The window that the bench measures starts about 600 cycles after the first
 packet, while the return buffer and queues are still filling; a window later
 in the run reads about 1.5% lower (about 128.5 GB/s). The miss stands in

@@ -40,3 +40,24 @@ help:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# The bench on the 8-lane build
+# The sign-off command builds the bench at the default 16 lanes only.
+LANES8_DIR := build/bench_lanes8
+LANES8_RUNS := workload stream256 small_bags
+.PHONY: bench-lanes8
+bench-lanes8:
+	mkdir -p $(LANES8_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_nmp -Mdir $(LANES8_DIR) +define+NMP_LANES=8 \
+	  tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $$(python3 -c 'import json; d = json.load(open("designs/nmp_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	  > $(LANES8_DIR)/build.log 2>&1 || (tail -20 $(LANES8_DIR)/build.log; exit 1)
+	for run in $(LANES8_RUNS); do \
+	  echo "bench-lanes8: $$run"; \
+	  $(LANES8_DIR)/Vtb_nmp +test=$$run +period_ns=0.952 > $(LANES8_DIR)/$$run.log 2>&1; \
+	  grep -E "FIGURE" $(LANES8_DIR)/$$run.log; \
+	  if grep -q "BENCH FAIL" $(LANES8_DIR)/$$run.log || ! grep -q "^BENCH PASS" $(LANES8_DIR)/$$run.log; then \
+	    tail -5 $(LANES8_DIR)/$$run.log; exit 1; \
+	  fi; \
+	done
+	@echo "bench-lanes8: all runs passed"

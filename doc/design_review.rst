@@ -55,8 +55,8 @@ row says so.
      - A lane count between 9 and 15 still takes two cycles a beat.
      - Minor
      - ``LANES`` is 8 or 16.
-     - The bench built with ``NMP_LANES`` defined as 8, by hand; no target
-       runs it yet
+     - ``make bench-lanes8`` (workload, stream256 and small_bags at 8 lanes)
+       and the default build
    * - R6
      - After a core reset the first ACT can reach an open bank or fall inside
        tRFC, and a read still in the PHY is matched to a new tag.

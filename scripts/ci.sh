@@ -38,6 +38,7 @@ signoff_step() {
 step lock signoff lock
 signoff_step rank_function signoff/nmp_rank.toml --only lock,design,bench
 signoff_step top_function signoff/nmp_top.toml --only lock,design,bench
+step bench_lanes8 make bench-lanes8
 
 # Partition at full size through detailed routing
 step rank_flow make route-rank

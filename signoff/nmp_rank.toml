@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/nmp_rank/synth/nmp_rank.v"
-def = "build/nmp_rank/final/nmp_rank.def"
-gds = "build/nmp_rank/final/nmp_rank.gds"
+def = "build/nmp_rank/6_final.def"
+gds = "build/nmp_rank/orfs/results/asap7/nmp_rank/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/nmp_top/synth/nmp_top.v"
-def = "build/nmp_top/final/nmp_top.def"
-gds = "build/nmp_top/final/nmp_top.gds"
+def = "build/nmp_top/6_final.def"
+gds = "build/nmp_top/orfs/results/asap7/nmp_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,8 +31,8 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "nmp_rank"
 lef = "build/nmp_rank/views/nmp_rank.lef"
-gds = "build/nmp_rank/final/nmp_rank.gds"
-lib = { slow = "build/nmp_rank/views/nmp_rank_WC.lib", fast = "build/nmp_rank/views/nmp_rank_BC.lib" }
+gds = "build/nmp_rank/orfs/results/asap7/nmp_rank/base/6_final.gds"
+lib = { slow = "build/nmp_rank/views/nmp_rank_WC.lib", typical = "build/nmp_rank/views/nmp_rank_TC.lib", fast = "build/nmp_rank/views/nmp_rank_BC.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

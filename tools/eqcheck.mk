@@ -46,7 +46,7 @@ eqcheck-$(1):
 
 # Write the netlist from the database, and a copy without scan outputs
 	$(EQ_PINNED) env EQ_DATABASE=$$($(2)_EQ_DATABASE) EQ_NETLIST=$$($(2)_EQ_DIR)/$(2).v \
-	  EQ_CANDIDATE=$$($(2)_EQ_DIR)/in/$(2).v \
+	  EQ_CANDIDATE=$$($(2)_EQ_DIR)/in/$(2).v EQ_BOXES="$$($(2)_EQ_BOXES)" \
 	  $(LAYOUT) -threads $(EQ_THREADS) -no_init -no_splash -exit tools/eqcheck_netlist.tcl \
 	  > $$($(2)_EQ_DIR)/netlist.log 2>&1 || (tail -20 $$($(2)_EQ_DIR)/netlist.log; exit 1)
 

@@ -83,11 +83,17 @@ module dfi_cmd (
     end
   end
 
-  assign dfi_address_p2 = '0;
-  assign dfi_address_p3 = '0;
-  assign dfi_cs_p1      = 1'b1;
-  assign dfi_cs_p2      = 1'b1;
-  assign dfi_cs_p3      = 1'b1;
+  // Drive the idle phases
+  // Phase 1 keeps CS_n high and phases 2 and 3 carry a deselect in every
+  // cycle. They come from registers like every other DFI output, so that
+  // the port has a clocked arc for the top and the PHY.
+  always_ff @(posedge clk) begin
+    dfi_address_p2 <= '0;
+    dfi_address_p3 <= '0;
+    dfi_cs_p1      <= 1'b1;
+    dfi_cs_p2      <= 1'b1;
+    dfi_cs_p3      <= 1'b1;
+  end
 
   // Delay each READ by tRDEN and hold read enable for both beats. Bit k of
   // the line is a READ that went onto the bus k cycles before.

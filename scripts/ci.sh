@@ -39,6 +39,7 @@ step lock signoff lock
 signoff_step rank_function signoff/nmp_rank.toml --only lock,design,bench
 signoff_step top_function signoff/nmp_top.toml --only lock,design,bench
 step bench_lanes8 make bench-lanes8
+signoff_step top_mutants signoff/nmp_top.toml --only mutants -j 8
 
 # Partition at full size through detailed routing
 step rank_flow make route-rank

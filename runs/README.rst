@@ -18,6 +18,8 @@ rank, SRAM hold margin         6691f56  routed    +22.7    0        +13.8    non
 top, stand-in abstract         a191e50  placed    -158.5   -15,200  n/a      17,042     n/a        23% of band
 top, partition views           c35b5f8  routed    +36.4    0        +9.6     none       0          67.5%, 54,471
 bench workload                 91103fc  RTL       n/a      n/a      n/a      n/a        n/a        n/a
+rank, registered idle phases   0c5f208  routed    +16.2    0        +13.2    none       0          64.5%, 59,548
+top, on those views            0c5f208  routed    +15.5    0        +5.5     none       0          67.7%, 57,432
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -32,5 +34,6 @@ Records:
   the partitions.
 - `bench-workload.rst`: the throughput miss and its cause.
 
-`nmp_rank_route.png` is the routed partition of commit 6691f56, drawn by
-`make image-rank STAGE=5_route`.
+`nmp_rank_route.png` and `nmp_top_route.png` are the routed partition and
+top of commit 0c5f208, drawn by `make image-rank STAGE=5_route` and
+`make image-top STAGE=5_route`.

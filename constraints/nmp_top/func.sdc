@@ -87,7 +87,9 @@ set_false_path -to [get_ports {scan_out*}]
 # ignore while scan_en is low. Their timing models check them against clk
 # all the same, and the lockup latch ahead of each one launches on the
 # falling edge, so the setup check is left to the scan_shift mode. Hold
-# stays, since the latch is there for it.
+# stays, since the latch is there for it. The equivalence proof of both
+# levels, with scan_en held at 0, shows that these pins reach no register
+# of the function, since the RTL reads no scan input.
 set_false_path -setup -to [get_pins {u_rank*/scan_in*}]
 
 # Core reset

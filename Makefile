@@ -2,7 +2,7 @@
 
 .DEFAULT_GOAL := help
 include tools/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Rank partition sources and macros
 nmp_rank_RTL := rtl/common/nmp_pkg.sv \

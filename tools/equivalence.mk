@@ -37,8 +37,8 @@ $(2)_EQ_MACROS := $$(call eq_field,$(2),*design.get("macros"$$(,) []))
 $(2)_EQ_LIBS := $$(EQ_CELL_LIBS) $$(wildcard $$(foreach name,$$($(2)_EQ_MACROS),$$(EQ_LIB_DIR)/$$(name).lib))
 $(2)_EQ_BOXES := $$(foreach name,$$($(2)_EQ_MACROS),$$(if $$(wildcard $$(EQ_LIB_DIR)/$$(name).lib),,$$(name)))
 
-.PHONY: eqcheck-$(1)
-eqcheck-$(1):
+.PHONY: equivalence-$(1)
+equivalence-$(1):
 	@test -n "$$($(2)_EQ_DATABASE)" || { echo "eqcheck-$(1): no placed or routed database in $$($(2)_EQ_RESULTS)"; exit 1; }
 	@echo "eqcheck-$(1): $$($(2)_EQ_DATABASE)"
 	rm -rf $$($(2)_EQ_DIR)

@@ -48,7 +48,7 @@ step rank_results python3 flow/check_results.py nmp_rank
 step rank_placed make image-rank STAGE=3_place
 signoff_step rank_early signoff/nmp_rank.toml --early build/nmp_rank/3_place.def
 step rank_floorplan make check-floorplan-rank
-step rank_equivalence make eqcheck-rank
+step rank_equivalence make equivalence-rank
 
 # Top at full size, on the partition's views
 step rank_views make abstract-rank
@@ -58,7 +58,7 @@ step top_results python3 flow/check_results.py nmp_top
 step top_placed make image-top STAGE=3_place
 signoff_step top_early signoff/nmp_top.toml --early build/nmp_top/3_place.def
 step top_floorplan make check-floorplan-top
-step top_equivalence make eqcheck-top
+step top_equivalence make equivalence-top
 
 echo "ci: failed:${failed_names:- none}"
 echo "$passed passed, $failed failed"

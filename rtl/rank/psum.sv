@@ -105,6 +105,18 @@ module psum #(
     end
   end
 
+  // Check that no word is read while an older write to it is pending
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 1; s <= STAGES; s++) begin
+        assert (!(issue_read && stage_valid[s] && (stage_slot[s] == issue_slot)))
+          else $error("psum: slot %0d read with its write pending in stage %0d", issue_slot, s);
+        assert (!(drain_grant && stage_valid[s] && (stage_slot[s][SLOT_BITS-1 -: 7] == drain_word)))
+          else $error("psum: word %0d drained with its write pending in stage %0d", drain_word, s);
+      end
+    end
+  end
+
   // Give the read port to the drain when the head beat needs no read. The
   // choice leaves out the loop hold, which keeps that compare off the
   // address select of the macros.

@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 include tools/flow.mk
 include tools/equivalence.mk
+include tools/scan_shift.mk
 include tools/four_state.mk
 
 # Rank partition sources and macros

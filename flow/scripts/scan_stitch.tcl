@@ -115,10 +115,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     drop_constant $old
     $input connect $net
   } else {
+    # Buffer the port, since a chain's last flop must not drive it directly
     set old [$port getNet]
     $port disconnect
     drop_constant $old
-    $port connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set box [[lindex $order end] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
   }
   puts "Scan stitch: chain $chain, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# Connect the supplies of the new buffers
+global_connect

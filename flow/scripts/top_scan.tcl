@@ -90,10 +90,24 @@ proc drive_port {name net} {
     drop_constant $old
     $input connect $net
   } else {
+    # Buffer the port, since a latch or flop must not drive it directly
+    set block [ord::get_db_block]
     set old [$port getNet]
     $port disconnect
     drop_constant $old
-    $port connect $net
+    set tag [string map {\[ _ \] ""} [$port getName]]
+    set port_net [odb::dbNet_create $block "${tag}_port"]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "${tag}_buffer"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+      }
+    }
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
   }
 }
 
@@ -205,3 +219,6 @@ if {[string match *reset.stage1* [$last getName]]} {
 set net [link [port_net "scan_in\[16\]"] $order]
 drive_port "scan_out\[16\]" $net
 puts "Scan: chain 16, [llength $order] flops, ends at [[lindex $order end] getName]"
+
+# Connect the supplies of the new latches and buffers
+global_connect

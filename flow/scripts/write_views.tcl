@@ -11,9 +11,12 @@ set_propagated_clock [all_clocks]
 file mkdir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 
-# Extract this corner's parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
+# Read this corner's parasitics as sign-off extracts them
+# The layout tool's own extraction leaves out via resistance, which made
+# the clock tree about 40 ps faster than at sign-off, and the top then
+# balanced its tree and fixed hold against a latency that was too short.
+read_spef $::env(VIEWS_SPEF)
+file copy -force $::env(VIEWS_SPEF) $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 
 # Write the timing view, and the LEF once
 # Clear the source latency, which the model would add to every arc.

@@ -9,6 +9,11 @@ SYNTHESIS := gatesyn
 LAYOUT := /usr/local/bin/laypnr
 VIEWER := openroad
 CORNER_NAMES := WC TC BC
+# Sign-off's names of the same corners
+SIGNOFF_CORNERS := SS TT FF
+SIGNOFF_CORNER_WC := SS
+SIGNOFF_CORNER_TC := TT
+SIGNOFF_CORNER_BC := FF
 
 # Cells that no layout step may pick
 # This is the kit's own list and the flops without a scan twin. SDF*
@@ -125,6 +130,19 @@ $$($(2)_BUILD)/finish.sum: $$($(2)_RESULTS)/5_route.odb FORCE
 $$($(2)_RESULTS)/6_final.gds: $$($(2)_BUILD)/finish.sum
 	$$($(2)_ORFS) do-finish do-gds
 
+# Final layout as DEF, which sign-off reads
+$$($(2)_BUILD)/6_final.def: $$($(2)_RESULTS)/6_final.gds
+	$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_def.tcl RUN_LOG_NAME_STEM=def_6_final \
+	  DEF_STAGE=6_final DEF_FILE=$(CURDIR)/$$@
+
+# Parasitics of the final layout at each corner, extracted by sign-off
+$$($(2)_BUILD)/parasitics/SS.spef: $$($(2)_BUILD)/6_final.def
+	rm -rf $$($(2)_BUILD)/parasitics $$($(2)_BUILD)/parasitics_run
+	$(PINNED) signoff run signoff/$(2).toml --only parasitics -j $(THREADS) --out $$($(2)_BUILD)/parasitics_run \
+	  > $$($(2)_BUILD)/parasitics.log 2>&1 || (tail -20 $$($(2)_BUILD)/parasitics.log; exit 1)
+	mkdir -p $$(@D)
+	for corner in $(SIGNOFF_CORNERS); do cp $$($(2)_BUILD)/parasitics_run/parasitics/$$$$corner.spef $$(@D)/ || exit 1; done
+
 # Abstract: LEF, and a Liberty view for each corner in its own session
 # The views come from the final constraints without set_driving_cell,
 # whose slow buffer would otherwise count in every arc.
@@ -132,10 +150,11 @@ $$($(2)_BUILD)/views/views.sdc: $$($(2)_RESULTS)/6_final.gds
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$($(2)_RESULTS)/6_final.sdc > $$@
 
-abstract-$(1): $$($(2)_BUILD)/views/views.sdc
+abstract-$(1): $$($(2)_BUILD)/views/views.sdc $$($(2)_BUILD)/parasitics/SS.spef
 	$$(foreach corner,$(CORNER_NAMES),$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) VIEWS_DIR=$(CURDIR)/$$($(2)_BUILD)/views \
-	  VIEWS_SDC=$(CURDIR)/$$< VIEWS_CORNER=$$(corner) &&) true
+	  VIEWS_SDC=$(CURDIR)/$$< VIEWS_CORNER=$$(corner) \
+	  VIEWS_SPEF=$(CURDIR)/$$($(2)_BUILD)/parasitics/$$(SIGNOFF_CORNER_$$(corner)).spef &&) true
 
 # Hand-off views: GDS, LEF, Liberty, netlist, parasitics and constraints
 views-$(1): abstract-$(1)

@@ -67,6 +67,109 @@ proc mean_latency {clock} {
   mean_clock_arrival $clock WC
 }
 
+# Delay the top's clk registers until they meet the partitions' registers
+# The tree builder puts the partitions' clock pins first, about 150 ps from
+# the port at the slow corner, and their registers sit another 280 ps
+# inside, more than the top's own registers get. Flat timing showed every
+# path between the levels paying that as skew. So a buffer goes on each
+# tree net that feeds top registers and no partition, round by round,
+# until the top's mean meets the partitions' mean.
+proc view_latency {lib} {
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set total 0.0
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\S+\\) .\\s*values\\(\"(\[0-9.\]+)" \
+      $text -> value]} {
+      error "no ${kind}_clock_tree_path in $lib"
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+proc pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene WC -digits 4 $pin]
+  if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Take the view's latency at its sharpest clock edge, a few ps short
+set internal [view_latency $::env(RANK_SLOW_LIB)]
+set partition_pins {}
+set partition_target 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nmp_rank"} continue
+  set pin [get_pins [$inst getName]/clk]
+  lappend partition_pins [$inst findITerm clk]
+  set partition_target [expr {$partition_target + [pin_arrival $pin] + $internal}]
+}
+set partition_target [expr {$partition_target / [llength $partition_pins]}]
+
+# Find the tree nets below a net that feed no partition
+proc partition_free_nets {net partition_pins} {
+  set feeds_partition 0
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[lsearch -exact $partition_pins $iterm] >= 0} {
+      set feeds_partition 1
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|CLKBUF|HB)} $master]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend children [$output getNet]
+      }
+    }
+  }
+  set below {}
+  set free [expr {!$feeds_partition}]
+  foreach child $children {
+    lassign [partition_free_nets $child $partition_pins] child_free child_nets
+    if {$child_free} {
+      lappend below $child
+    } else {
+      set free 0
+      lappend below {*}$child_nets
+    }
+  }
+  if {$free} {
+    return [list 1 {}]
+  }
+  return [list 0 $below]
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+lassign [partition_free_nets $clk_net $partition_pins] all_free delay_nets
+set rounds 0
+set step 0.0
+while {$rounds < 6 && [mean_latency clk] < $partition_target - $step / 2} {
+  set before [mean_latency clk]
+  set index 0
+  foreach net $delay_nets {
+    set name clk_delay_${rounds}_$index
+    set driver_box ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_box [[$iterm getInst] getBBox]
+      }
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name $name -net_name ${name}_out \
+      -location [list [expr {[$driver_box xCenter] / double($dbu)}] [expr {[$driver_box yCenter] / double($dbu)}]]
+    incr index
+  }
+  incr rounds
+  estimate_parasitics -placement
+  set step [expr {[mean_latency clk] - $before}]
+}
+puts [format "Clock tree: partition registers at %.1f ps, clk registers at %.1f ps, %d rounds on %d nets" \
+  $partition_target [mean_latency clk] $rounds [llength $delay_nets]]
+
 # Delay the s_axi_aclk root until its registers meet the clk mean
 # The AXI tree has a few hundred sinks against the core tree's thousands,
 # so it comes out shorter, and paths between the domains would pay the

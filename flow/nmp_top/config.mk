@@ -18,9 +18,11 @@ RANK_VIEWS ?= $(TOP_ROOT)/build/nmp_rank/views
 export RANK_LEF ?= $(RANK_VIEWS)/nmp_rank.lef
 export RANK_SLOW_LIB ?= $(RANK_VIEWS)/nmp_rank_WC.lib
 export RANK_FAST_LIB ?= $(RANK_VIEWS)/nmp_rank_BC.lib
+export RANK_GDS ?= $(TOP_ROOT)/build/nmp_rank/orfs/results/asap7/nmp_rank/base/6_final.gds
 
 # Macros
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(RANK_GDS)
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -68,6 +70,9 @@ export PRE_CTS_TCL = flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree aims 60 ps above zero, to allow for the
+# routed wires. With no margin the final layout missed by 47 ps.
+export SETUP_SLACK_MARGIN = 60
 
 # Routing
 # Signals stay on M2 to M7 and cross the partitions on M6 and M7 only, since

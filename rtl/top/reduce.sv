@@ -227,8 +227,25 @@ module reduce #(
       closed_order[closed_write] <= close_bag;
   end
 
+  // Keep the head of the close order in a register of its own
+  // Read through the array, the head fed two 16-way selects in a row on the
+  // way to order_start, 37 cell levels that repair could not meet. Both
+  // candidates for the next head are read ahead of the take, and a bag
+  // written into the head's place is passed straight through.
+  logic [3:0] closed_read_next;
+  logic [3:0] closed_head;
+
+  assign closed_read_next = closed_read + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (close_valid && closed_write == (closed_take ? closed_read_next : closed_read))
+      closed_head <= close_bag;
+    else if (closed_take)
+      closed_head <= closed_order[closed_read_next];
+  end
+
   assign closed_valid = closed_count != 5'd0;
-  assign closed_bag = closed_order[closed_read];
+  assign closed_bag = closed_head;
 
   assign length = {row_bursts, 2'b00};
   assign final_index = length - 6'd1;

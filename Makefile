@@ -5,6 +5,8 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/scan_shift.mk
 include tools/four_state.mk
+include tools/flat_timing.mk
+include tools/figures.mk
 
 # Rank partition sources and macros
 nmp_rank_RTL := rtl/common/nmp_pkg.sv \

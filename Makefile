@@ -45,6 +45,12 @@ help:
 ci:
 	bash scripts/ci.sh
 
+# Sign-off of both levels to GDS, with the project's own checks
+# It runs outside CI; the verdicts are the last lines.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # The bench on the 8-lane build
 # The sign-off command builds the bench at the default 16 lanes only.
 LANES8_DIR := build/bench_lanes8

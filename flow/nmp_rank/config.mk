@@ -56,6 +56,12 @@ export POST_CTS_TCL = flow/scripts/sram_clock_attach.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Electrical repair keeps a fifth of the slew limit in hand. Sign-off's
+# extraction, with via resistance, put one SRAM data input at 360 ps
+# against the 320 ps limit, where the layout's own estimate met it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

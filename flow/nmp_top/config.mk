@@ -69,10 +69,17 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan.tcl
 export PRE_CTS_TCL = flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold repair keeps 20 ps in hand: at 10 ps a host input's hold path came
+# out at 0 ps in flat timing at the fast corner.
+export HOLD_SLACK_MARGIN = 20
 # Setup repair after the tree aims 60 ps above zero, to allow for the
 # routed wires. With no margin the final layout missed by 47 ps.
 export SETUP_SLACK_MARGIN = 60
+
+# Electrical repair keeps a fifth of the slew limit in hand, as in the
+# partition, since the layout's estimates leave out via resistance.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Routing
 # Signals stay on M2 to M7 and cross the partitions on M6 and M7 only, since

@@ -73,7 +73,8 @@ proc mean_latency {clock} {
 # inside, more than the top's own registers get. Flat timing showed every
 # path between the levels paying that as skew. So a buffer goes on each
 # tree net that feeds top registers and no partition, round by round,
-# until the top's mean meets the partitions' mean.
+# until the top's mean meets the partitions' mean. The buffers are strong,
+# since a BUFx4 on the root of half the tree added 65 ps at once.
 proc view_latency {lib} {
   set stream [open $lib]
   set text [read $stream]
@@ -158,7 +159,7 @@ while {$rounds < 6 && [mean_latency clk] < $partition_target - $step / 2} {
         set driver_box [[$iterm getInst] getBBox]
       }
     }
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
       -buffer_name $name -net_name ${name}_out \
       -location [list [expr {[$driver_box xCenter] / double($dbu)}] [expr {[$driver_box yCenter] / double($dbu)}]]
     incr index

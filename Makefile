@@ -40,6 +40,24 @@ help:
 	@echo "make abstract-rank views-rank timing-rank image-rank check-floorplan-rank"
 	@echo "make synth-top floorplan-top place-top cts-top route-top timing-top image-top"
 
+# Murphi models of the command protocol and the pick pipeline
+# Debian's rumur writes each verifier, which exits 1 on an error or a
+# deadlock. They run outside CI.
+MODEL_DIR := build/model
+MODEL_THREADS ?= 2
+.PHONY: model
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
+	mkdir -p $(MODEL_DIR)
+	for name in protocol pick; do \
+	  echo "model: $$name"; \
+	  rumur --threads $(MODEL_THREADS) model/murphi/$$name.m -o $(MODEL_DIR)/$$name.c || exit 1; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; status=$$?; \
+	  tail -5 $(MODEL_DIR)/$$name.log; \
+	  test $$status -eq 0 || { echo "model: $$name failed ($$status)"; exit 1; }; \
+	done
+
 # Continuous integration, as .ci/run calls it
 .PHONY: ci
 ci:

@@ -59,7 +59,10 @@ package nmp_bench_pkg;
   typedef struct packed {
     logic [7:0]  ctrlupd_ack_percent;
     logic [15:0] phyupd_interval;
+    logic [7:0]  phyupd_withdraw_percent;
+    logic        phyupd_after_preab;
     logic [7:0]  init_delay;
+    logic [15:0] init_extra;
   } phy_policy_t;
 
   function automatic engine_config_t default_config();

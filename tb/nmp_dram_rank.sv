@@ -32,6 +32,10 @@ module nmp_dram_rank
   output logic           rddata_valid_w2,
   output logic           rddata_valid_w3,
 
+  input  logic           idx_valid,
+  input  logic           idx_ready,
+  input  logic [255:0]   idx_data,
+
   input  logic           inject_beat,
   output logic           refresh_issued,
   output int unsigned    beats_pending,
@@ -39,11 +43,13 @@ module nmp_dram_rank
   output int unsigned    open_banks,
   output int unsigned    refreshes,
   output int             refresh_owed_peak,
-  output int unsigned    commands
+  output int unsigned    commands,
+  output int unsigned    starts_checked
 );
 
   localparam longint NEVER = -64'sd1_000_000;
   localparam int RING = 128;
+  localparam int SEPARATION = 6;
 
   typedef enum logic [4:0] {
     CODE_ACT = 5'b00000,
@@ -92,11 +98,36 @@ module nmp_dram_rank
   int unsigned     command_count = 0;
   int              owed_peak = 0;
 
+  // Rows taken for this rank and not yet read in full, in the order taken
+  typedef struct {
+    int         bag;
+    int         bank;
+    int         row;
+    int         column;
+    int         bursts;
+    logic [7:0] read_mask;
+    bit         shared;
+    bit         unknown;
+  } queued_row_t;
+
+  typedef struct {
+    longint cycle;
+    int     bag;
+    int     offset;
+    bit     known;
+  } read_record_t;
+
+  queued_row_t     queued_rows[$];
+  read_record_t    read_history[$];
+  int unsigned     first_reads_checked = 0;
+
   // Refresh accounting
   logic            refresh_armed = 1'b0;
   longint          refresh_epoch = 0;
   longint          refresh_phase = 0;
   int              owed = 0;
+  logic            interval_changed = 1'b0;
+  int              interval_before = 0;
 
   initial begin
     for (int bank = 0; bank < 32; bank++) begin
@@ -133,6 +164,7 @@ module nmp_dram_rank
     refreshes = 0;
     refresh_owed_peak = 0;
     commands = 0;
+    starts_checked = 0;
   end
 
   function automatic string label();
@@ -217,6 +249,126 @@ module nmp_dram_rank
     last_group_activate[group] = cycle;
   endfunction
 
+  // Follow the rows that the engine takes for this rank. A packet with a
+  // bag ID above 7 at long rows is dropped at the top and never read.
+  function automatic void take_rows();
+    logic [63:0] packet;
+    queued_row_t entry;
+    for (int slot = 0; slot < 4; slot++) begin
+      packet = idx_data[64*slot +: 64];
+      if (packet_valid(packet) && int'(packet[28:27]) == RANK &&
+          !(timing.row_bursts > 4'd4 && packet_bag(packet) >= 8)) begin
+        entry.bag = packet_bag(packet);
+        entry.bank = 4 * int'(packet[26:24]) + int'(packet[23:22]);
+        entry.row = int'(packet[21:6]);
+        entry.column = int'(packet[5:0]);
+        entry.bursts = int'(timing.row_bursts);
+        entry.read_mask = '0;
+        entry.shared = 1'b0;
+        entry.unknown = 1'b0;
+        queued_rows.push_back(entry);
+      end
+    end
+  endfunction
+
+  // Offsets 0 to 2 that a same-bag READ of the last five cycles holds
+  // back; 3'b111 when a READ of unknown bag lies in that span
+  function automatic logic [2:0] offsets_held(int bag);
+    logic [2:0] held;
+    held = '0;
+    foreach (read_history[index]) begin
+      if (cycle - read_history[index].cycle < longint'(SEPARATION)) begin
+        if (!read_history[index].known) begin
+          return 3'b111;
+        end
+        if (read_history[index].bag == bag && read_history[index].offset < 3) begin
+          held[read_history[index].offset] = 1'b1;
+        end
+      end
+    end
+    return held;
+  endfunction
+
+  // Match a READ to the row that asked for it, then check the spacing of
+  // READs of one bag and offset, and where a row starts
+  function automatic void match_read(int bank, int row, int burst);
+    int           candidates[$];
+    int           offsets[$];
+    int           chosen;
+    int           offset;
+    bit           known;
+    bit           first;
+    logic [2:0]   held;
+    int           expected;
+    read_record_t record;
+
+    foreach (queued_rows[index]) begin
+      if (queued_rows[index].bank == bank && queued_rows[index].row == row) begin
+        offset = (burst - queued_rows[index].column + 64) % 64;
+        if (offset < queued_rows[index].bursts && !queued_rows[index].read_mask[offset]) begin
+          candidates.push_back(index);
+          offsets.push_back(offset);
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      fail($sformatf("%s: READ of bank group %0d bank %0d row %h burst %0d, which no queued row needs", label(),
+                     bank / 4, bank % 4, row, burst));
+      record.cycle = cycle;
+      record.known = 1'b0;
+      read_history.push_front(record);
+      return;
+    end
+
+    // Rows that share the burst make its bag or offset uncertain
+    known = 1'b1;
+    foreach (candidates[index]) begin
+      if (queued_rows[candidates[index]].bag != queued_rows[candidates[0]].bag || offsets[index] != offsets[0]) begin
+        known = 1'b0;
+      end
+    end
+    foreach (candidates[index]) begin
+      queued_rows[candidates[index]].shared |= candidates.size() > 1;
+      queued_rows[candidates[index]].unknown |= !known;
+    end
+    chosen = candidates[0];
+    offset = offsets[0];
+    known = known && !queued_rows[chosen].unknown;
+    first = queued_rows[chosen].read_mask == '0 && !queued_rows[chosen].shared;
+
+    record.cycle = cycle;
+    record.bag = queued_rows[chosen].bag;
+    record.offset = offset;
+    record.known = known;
+    if (known) begin
+      foreach (read_history[index]) begin
+        if (read_history[index].known && read_history[index].bag == record.bag &&
+            read_history[index].offset == offset && cycle - read_history[index].cycle < longint'(SEPARATION)) begin
+          fail($sformatf("%s: READs of bag %0d offset %0d %0d cycles apart, %0d needed", label(), record.bag, offset,
+                         cycle - read_history[index].cycle, SEPARATION));
+        end
+      end
+      held = offsets_held(record.bag);
+      if (first && held != 3'b111) begin
+        expected = !held[0] ? 0 : !held[1] ? 1 : 2;
+        first_reads_checked++;
+        if (offset != expected) begin
+          fail($sformatf("%s: row %h of bag %0d starts at offset %0d, the first one free is %0d", label(), row,
+                         record.bag, offset, expected));
+        end
+      end
+    end
+
+    queued_rows[chosen].read_mask[offset] = 1'b1;
+    if (queued_rows[chosen].read_mask == 8'((1 << queued_rows[chosen].bursts) - 1)) begin
+      queued_rows.delete(chosen);
+    end
+    read_history.push_front(record);
+    if (read_history.size() > 4) begin
+      void'(read_history.pop_back());
+    end
+  endfunction
+
   // Read a BL16 burst of the open row
   function automatic void do_read(int group, int bank_in_group, int burst);
     int  bank;
@@ -237,6 +389,9 @@ module nmp_dram_rank
                   rule(int'(current.t_ccd_s), int'(previous.t_ccd_s), last_group_read[other]));
       end
       check_gap("one READ per two cycles", last_group_read[other], 2);
+    end
+    if (bank_open[bank]) begin
+      match_read(bank, int'(open_row[bank]), burst);
     end
     last_read[bank] = cycle;
     last_group_read[group] = cycle;
@@ -270,6 +425,10 @@ module nmp_dram_rank
     end
     last_refresh = cycle;
     refresh_count++;
+    if (interval_changed) begin
+      interval_changed = 1'b0;
+      refresh_phase = 0;
+    end
     if (!refresh_armed) begin
       refresh_armed = 1'b1;
       refresh_epoch = cycle + longint'(POST_RESET_WAIT);
@@ -387,6 +546,9 @@ module nmp_dram_rank
     if (cycle < change_cycle + 64 && int'(previous.t_refi) > interval) begin
       interval = int'(previous.t_refi);
     end
+    if (interval_changed && interval_before > interval) begin
+      interval = interval_before;
+    end
     refresh_phase++;
     if (refresh_phase >= interval) begin
       refresh_phase = 0;
@@ -462,8 +624,15 @@ module nmp_dram_rank
       random_state = seed_state(seed, 64'(100 + RANK));
     end
 
-    // follow configuration changes
+    // follow configuration changes. The engine counts out the interval it
+    // has begun before it takes a new tREFI, so the old interval holds
+    // until its next REFab.
     if (timing != current) begin
+      if (checking && timing.t_refi != current.t_refi) begin
+        interval_before = interval_changed && interval_before > effective(int'(current.t_refi)) ?
+                          interval_before : effective(int'(current.t_refi));
+        interval_changed = 1'b1;
+      end
       previous = checking ? current : timing;
       current = timing;
       change_cycle = cycle;
@@ -478,6 +647,8 @@ module nmp_dram_rank
       reset_rise = cycle;
       reset_seen = checking;
       commands_since_reset = 0;
+      queued_rows.delete();
+      read_history.delete();
     end
     if (!core_reset_n && cycle == reset_fall + DFI_RESET_LATENCY) begin
       for (int slot = 0; slot < RING; slot++) begin
@@ -488,6 +659,9 @@ module nmp_dram_rank
     end
 
     if (checking) begin
+      if (core_reset_n && idx_valid && idx_ready) begin
+        take_rows();
+      end
       decode_command();
       check_read_enable();
       account_refresh();
@@ -505,6 +679,7 @@ module nmp_dram_rank
     refreshes <= refresh_count;
     refresh_owed_peak <= owed_peak;
     commands <= command_count;
+    starts_checked <= first_reads_checked;
     open_banks <= count_open_banks();
 
     drive_read_data();

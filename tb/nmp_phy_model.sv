@@ -60,6 +60,7 @@ module nmp_phy_model
   // PHY updates
   phy_state_t      phy_state = PHY_IDLE;
   int              phy_countdown = 0;
+  int              phy_withdraw = -1;
   int              phy_hold = 0;
   longint          phy_since = 0;
   logic            phy_ack_previous = 1'b0;
@@ -92,18 +93,22 @@ module nmp_phy_model
   always @(posedge clk) begin
     logic command;
     logic refresh;
+    logic preab;
 
     if (random_state == 0) begin
       random_state = seed_state(seed, 64'(200 + RANK));
     end
     command = checking && !cs_p0;
     refresh = command && address_p0[4:0] == 5'b10011;
+    preab = command && address_p0[4:0] == 5'b11011;
 
     // Initialisation: complete follows start after a delay. A start while
     // complete is high leaves it high, since the engine may take a complete
-    // that it already sees as the answer and lower start at once.
-    if (init_start && !start_previous && !init_complete) begin
-      init_countdown = random_below(int'(policy.init_delay) + 1);
+    // that it already sees as the answer and lower start at once. A PHY
+    // given extra initialisation time lowers complete and starts again.
+    if (init_start && !start_previous && (!init_complete || policy.init_extra != '0)) begin
+      init_complete <= 1'b0;
+      init_countdown = int'(policy.init_extra) + random_below(int'(policy.init_delay) + 1);
     end
     if (init_countdown == 0) begin
       init_complete <= 1'b1;
@@ -210,14 +215,19 @@ module nmp_phy_model
     end
     case (phy_state)
       PHY_IDLE: begin
-        if (policy.phyupd_interval != '0 && core_reset_n && checking && init_complete && !ctrlupd_req &&
-            !ctrlupd_ack) begin
-          if (phy_countdown <= 0) begin
+        if ((policy.phyupd_interval != '0 || policy.phyupd_after_preab) && core_reset_n && checking &&
+            init_complete && !ctrlupd_req && !ctrlupd_ack) begin
+          if ((policy.phyupd_interval != '0 && phy_countdown <= 0) || (policy.phyupd_after_preab && preab)) begin
             phyupd_req <= 1'b1;
             phy_state = PHY_REQUEST;
             phy_since = cycle;
             phy_count++;
-          end else begin
+            phy_withdraw = -1;
+            if (policy.phyupd_withdraw_percent != '0 &&
+                random_below(100) < int'(policy.phyupd_withdraw_percent)) begin
+              phy_withdraw = 2 + random_below(3);
+            end
+          end else if (policy.phyupd_interval != '0) begin
             phy_countdown--;
           end
         end
@@ -226,12 +236,20 @@ module nmp_phy_model
         if (command && cycle - phy_since > 4) begin
           fail($sformatf("%s: command %0d cycles after dfi_phyupd_req", label(), cycle - phy_since));
         end
-        if (phyupd_ack) begin
+        // take some requests back before the engine can answer them
+        if (phy_withdraw > 0) begin
+          phy_withdraw--;
+        end
+        if (phy_withdraw == 0 && !phyupd_ack) begin
+          phyupd_req <= 1'b0;
+          phy_state = PHY_RELEASED;
+          phy_since = cycle;
+        end else if (phyupd_ack) begin
           if (beats_pending != 0) begin
             fail($sformatf("%s: dfi_phyupd_ack with %0d read beats outstanding", label(),
                            beats_pending));
           end
-          phy_hold = 1 + random_below(40);
+          phy_hold = policy.phyupd_after_preab ? 24 : 1 + random_below(40);
           phy_state = PHY_GRANTED;
         end else if (cycle - phy_since > 2000) begin
           fail($sformatf("%s: no dfi_phyupd_ack 2000 cycles after the request", label()));

@@ -96,6 +96,7 @@ module tb_nmp;
   int unsigned     rank_refreshes[4];
   int              rank_owed_peak[4];
   int unsigned     rank_commands[4];
+  int unsigned     rank_starts_checked[4];
   logic            phy_update_active[4];
   int unsigned     phy_controller_updates[4];
   int unsigned     phy_phy_updates[4];
@@ -323,6 +324,9 @@ module tb_nmp;
       .rddata_valid_w1   (dfi_rddata_valid[rank][1]),
       .rddata_valid_w2   (dfi_rddata_valid[rank][2]),
       .rddata_valid_w3   (dfi_rddata_valid[rank][3]),
+      .idx_valid         (idx_valid),
+      .idx_ready         (idx_ready),
+      .idx_data          (idx_data),
       .inject_beat       (inject_beat[rank]),
       .refresh_issued    (rank_refresh[rank]),
       .beats_pending     (rank_pending[rank]),
@@ -330,7 +334,8 @@ module tb_nmp;
       .open_banks        (rank_open_banks[rank]),
       .refreshes         (rank_refreshes[rank]),
       .refresh_owed_peak (rank_owed_peak[rank]),
-      .commands          (rank_commands[rank])
+      .commands          (rank_commands[rank]),
+      .starts_checked    (rank_starts_checked[rank])
     );
 
     nmp_phy_model #(
@@ -581,6 +586,7 @@ module tb_nmp;
     for (int rank = 0; rank < 4; rank++) begin
       phy_policy[rank].ctrlupd_ack_percent = 8'd0;
       phy_policy[rank].phyupd_interval = 16'd0;
+      phy_policy[rank].phyupd_after_preab = 1'b0;
     end
     while (phy_update_active[0] || phy_update_active[1] || phy_update_active[2] || phy_update_active[3]) begin
       @(posedge clk);
@@ -662,9 +668,9 @@ module tb_nmp;
       fail($sformatf("%0d result rows outstanding and %0d bags open at the end", rows_outstanding, bags_open));
     end
     for (int rank = 0; rank < 4; rank++) begin
-      note($sformatf("rank %0d: %0d commands, %0d refreshes, at most %0d owed, %0d controller and %0d PHY updates",
+      note($sformatf("rank %0d: %0d commands, %0d refreshes, at most %0d owed, %0d controller and %0d PHY updates, %0d row starts checked",
                      rank, rank_commands[rank], rank_refreshes[rank], rank_owed_peak[rank],
-                     phy_controller_updates[rank], phy_phy_updates[rank]));
+                     phy_controller_updates[rank], phy_phy_updates[rank], rank_starts_checked[rank]));
     end
     note($sformatf("%0d bags closed, %0d result rows compared, %0d cycles", bags_closed, rows_compared, cycle));
     wait_cycles(4);
@@ -1265,6 +1271,7 @@ module tb_nmp;
     engine_config_t configuration;
     longint         start;
     int             expected;
+    int unsigned    refreshes_before[4];
     cycle_limit = 30_000;
     configuration = ddr5_8400_config(4);
     configuration.t_refi = 13'd600;
@@ -1273,6 +1280,7 @@ module tb_nmp;
     for (int rank = 0; rank < 4; rank++) begin
       phy_policy[rank].ctrlupd_ack_percent = 8'd100;
       phy_policy[rank].phyupd_interval = 16'd900;
+      phy_policy[rank].phyupd_withdraw_percent = 8'd25;
     end
     hot_rows = 1'b1;
     bag_size_minimum = 32;
@@ -1302,6 +1310,87 @@ module tb_nmp;
         fail($sformatf("rank %0d saw no PHY update", rank));
       end
     end
+
+    // refresh falling due again before tRFC has ended. The new interval
+    // starts at each rank's next REFab, so the rows follow that.
+    wait_no_phy_update();
+    configuration.t_refi = 13'd130;
+    configuration.t_rfc = 10'd100;
+    apply(configuration);
+    for (int rank = 0; rank < 4; rank++) begin
+      refreshes_before[rank] = rank_refreshes[rank];
+    end
+    for (int rank = 0; rank < 4; rank++) begin
+      while (rank_refreshes[rank] == refreshes_before[rank]) begin
+        @(posedge clk);
+      end
+    end
+    for (int bag = 0; bag < 6; bag++) begin
+      queue_bag(allocate_bag(), 8);
+    end
+    drain("refresh owed");
+
+    // idle ranks keep pace with that interval, one REFab each
+    for (int rank = 0; rank < 4; rank++) begin
+      refreshes_before[rank] = rank_refreshes[rank];
+    end
+    wait_cycles(1300);
+    for (int rank = 0; rank < 4; rank++) begin
+      if (rank_refreshes[rank] - refreshes_before[rank] < 9) begin
+        fail($sformatf("rank %0d refreshed %0d times in 1300 idle cycles at tREFI 130", rank,
+                       rank_refreshes[rank] - refreshes_before[rank]));
+      end
+    end
+
+    // rows that meet an open row of another address in their bank
+    configure_ddr5(4);
+    probe_open_rows(14);
+    probe_open_rows(21);
+    for (int round = 0; round < 2; round++) begin
+      conflict_round();
+    end
+  endtask
+
+  // In every bank of every rank, a row and then row 0 while the first is
+  // still open. Row 0 must wait for a PRE and its own ACT.
+  task automatic probe_open_rows(int gap);
+    int bag;
+    int column;
+    bag = allocate_bag();
+    for (int bank = 0; bank < 32; bank++) begin
+      column = random_below(61);
+      for (int rank = 0; rank < 4; rank++) begin
+        u_host.push(make_packet(bag, 1'b0, random_weight(), rank, bank / 4, bank % 4, 16'h0155 + 32 * rank + bank,
+                                column));
+      end
+      wait_cycles(gap);
+      for (int rank = 0; rank < 4; rank++) begin
+        u_host.push(make_packet(bag, bank == 31 && rank == 3, random_weight(), rank, bank / 4, bank % 4, 0, column));
+      end
+      wait_cycles(32 - gap);
+    end
+    drain($sformatf("refresh open-row probes, gap %0d", gap));
+  endtask
+
+  // Sixteen rows in one bank of each rank, into an empty window: row A,
+  // then row C, then fourteen rows at address 0. The ACT for C finds the
+  // fourteen waiting, and none of them may read before its own ACT.
+  task automatic conflict_round();
+    int          bag;
+    int          bank[4];
+    logic [15:0] row;
+    bag = allocate_bag();
+    for (int rank = 0; rank < 4; rank++) begin
+      bank[rank] = random_below(32);
+    end
+    for (int index = 0; index < 16; index++) begin
+      for (int rank = 0; rank < 4; rank++) begin
+        row = index == 0 ? 16'h0A00 + 16'(rank) : index == 1 ? 16'h0C00 + 16'(rank) : 16'h0000;
+        u_host.push(make_packet(bag, index == 15 && rank == 3, random_weight(), rank, bank[rank] / 4, bank[rank] % 4,
+                                row, random_below(61)));
+      end
+    end
+    drain("refresh conflicting rows");
   endtask
 
   // Core reset in mid-traffic, after REFab and at random lengths (R6)
@@ -1318,6 +1407,7 @@ module tb_nmp;
     logic [31:0]    status;
     logic [31:0]    row_length;
     bit             read_done;
+    int unsigned    refreshes_before[4];
     cycle_limit = 30_000;
     expect_dropped = 1'b1;
     configuration = ddr5_8400_config(4);
@@ -1365,12 +1455,22 @@ module tb_nmp;
       note($sformatf("core reset %0d: %0d cycles, rank 0 has %0d banks open and %0d beats in flight", iteration,
                      length, rank_open_banks[0], rank_pending[0]));
 
+      // once, let the PHY initialise again for longer than the post-reset
+      // wait and ask for an update at the PREab that follows
+      for (int rank = 0; rank < 4; rank++) begin
+        phy_policy[rank].init_extra = iteration == 2 ? 16'(POST_RESET_WAIT + 100) : 16'd0;
+      end
+
       // reset with reads in flight
       feeding = 1'b0;
       for (int rank = 0; rank < 4; rank++) begin
         at_fall[rank] = rank_delivered[rank];
       end
       core_reset(length);
+      for (int rank = 0; rank < 4; rank++) begin
+        phy_policy[rank].phyupd_after_preab = iteration == 2;
+        refreshes_before[rank] = rank_refreshes[rank];
+      end
 
       // offer a bag and read the registers in the first cycle after the reset
       queue_bag(0, 8);
@@ -1419,6 +1519,14 @@ module tb_nmp;
       apply(configuration);
       bag_id_limit = 8;
       next_bag_id = 1;
+
+      // stop the updates once every rank has recovered
+      for (int rank = 0; rank < 4; rank++) begin
+        while (rank_refreshes[rank] == refreshes_before[rank]) begin
+          @(posedge clk);
+        end
+      end
+      wait_no_phy_update();
     end
     drain("core reset");
   endtask
@@ -1747,6 +1855,8 @@ module tb_nmp;
     engine_config_t configuration;
     logic [31:0]    value;
     int unsigned    dropped_before;
+    int             bag;
+    int             bursts;
     cycle_limit = 40_000;
     for (int rank = 0; rank < 4; rank++) begin
       phy_policy[rank].ctrlupd_ack_percent = 8'd70;
@@ -1782,7 +1892,36 @@ module tb_nmp;
       end
       write_register(REGISTER_ERR, ERR_MASK);
     end
+
+    // two rows whose sum falls below the smallest normal in some elements
+    bag = allocate_bag();
+    bursts = int'(scoreboard_bursts);
+    u_host.push(make_packet(bag, 1'b0, 16'h3F80, 0, 2, 1, 16'hFF00, 5));
+    u_host.push(make_packet(bag, 1'b1, 16'h3F80, 0, 2, 1, cancelling_row(0, 2, 1, 16'hFF00, 5, bursts), 5));
+    drain("mixed cancelling rows");
   endtask
+
+  // A special row whose elements meet those of the given row with opposite
+  // sign and exponent 1 in at least two places, so that their sum underflows
+  function automatic int cancelling_row(int rank, int bank_group, int bank, int row, int column, int bursts);
+    logic [15:0] first;
+    logic [15:0] second;
+    int          count;
+    for (int other = row + 1; other <= 16'hFFFF; other++) begin
+      count = 0;
+      for (int element = 0; element < 32 * bursts; element++) begin
+        first = row_element(rank, bank_group, bank, row, (column + element / 32) % 64, element % 32);
+        second = row_element(rank, bank_group, bank, other, (column + element / 32) % 64, element % 32);
+        if (first[14:7] == 8'h01 && second[14:7] == 8'h01 && first[15] != second[15] && first[6:0] != second[6:0]) begin
+          count++;
+        end
+      end
+      if (count >= 2) begin
+        return other;
+      end
+    end
+    return row + 1;
+  endfunction
 
   // Run selection
   initial begin

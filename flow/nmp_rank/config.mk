@@ -48,6 +48,12 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/scripts/sram_clock_detach.tcl
 export POST_CTS_TCL = flow/scripts/sram_clock_attach.tcl
+# Sinks are clustered within 40 um and 24 to a leaf. With the builder's
+# own clusters one leaf spread 28 registers so far that sign-off read
+# 70 ps of slew at their clock pins at the typical corner, against 60 ps.
+# A 30 um limit alone left 104 router violations.
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE = 24
 # Hold inside a partition reads a few picoseconds worse in flat timing
 # of the top than alone, and the port paths move by up to 10 ps when the
 # sign-off constraints take their budgets from the built tree, so repair

@@ -68,6 +68,11 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan.tcl
 # Clock tree
 export PRE_CTS_TCL = flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/top_cts_post.tcl
+# Sinks are clustered within 40 um and 24 to a leaf, as in the partition:
+# with the builder's own clusters sign-off read up to 85 ps of slew at 166
+# register clock pins at the typical corner, against 60 ps.
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE = 24
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold repair keeps 20 ps in hand: at 10 ps a host input's hold path came
 # out at 0 ps in flat timing at the fast corner.

@@ -64,3 +64,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "sched_refresh"
+text = ["default: begin"]
+reason = "The refresh sequencer has 7 phases in 3 bits and the PHY handshake 3 states in 2 bits. Nothing assigns the spare codes, so neither default arm can be reached."
+
+[[coverage.exclude]]
+module = "sched_refresh"
+text = ["if ({4'd0, t_rl} > reset_wait)"]
+reason = "The post-reset wait is loaded once, as the partition leaves reset, when the top's shadow holds its defaults (tRL 63 below tRFC 431)."

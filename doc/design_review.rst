@@ -25,8 +25,9 @@ row says so.
      - Beats go to the lanes in arrival order. Buffer space is reserved before
        each READ, READs of one bag and burst offset are kept three READs
        apart, and ``lane_feed`` holds a beat whose word is still in the loop.
-     - stream256. The assertion that no word is read while an older write to
-       it is pending is not built yet.
+     - stream256, and in every run the two assertions in ``psum`` that no
+       word is read or drained while an older write to it is pending (a
+       copy without the loop hold fails stream256 on them).
    * - R2
      - At full rate the only read-free cycles of the partial-sum memory pass
        before the top's pull arrives, so finished bags pile up until all 16
@@ -110,12 +111,12 @@ row says so.
      - No scan ports were left for the ``axi_clk`` chain.
      - Minor
      - ``scan_in[16]`` and ``scan_out[16]``.
-     - Scan shift simulation, not built yet
+     - ``make scan-shift-top``: chain 16 shifts through its 239 flops
    * - R14
      - A partition at 30% SLVT leaves the top too little of the module's 28%.
      - Minor
      - 28% at each level, checked by a project script.
-     - SLVT script, not built yet
+     - ``make vt-share-rank`` and ``vt-share-top``
    * - S1
      - A partition that had no row of a bag kept its done flag, so a later bag
        with the same ID could be taken before its rows there were added.
@@ -158,4 +159,5 @@ row says so.
      - Moderate
      - Before RTL freeze a trial of the cap is made, and the base pick loop
        must close with at least the slack that the trial uses.
-     - Not built yet
+     - Not made. The RTL was frozen without the trial, so the pick loop's
+       reserve for the cap is unknown; this stays open.

@@ -142,6 +142,9 @@ round trip later, so ``reduce`` reserves the buffer port and the output
 position of every beat when it grants it.
 When every partial of the bag has been taken, ``reduce`` sends
 ``ps_release`` for the bag to all four partitions.
+The head of the close order is held in a register of its own, loaded with
+the next entry on a take, so that starting a bag does not wait for two
+16-way selects in a row.
 
 ``res_egress`` sends each row as contiguous beats with ``res_bag`` and
 ``res_last``, in the order in which bags were closed.
@@ -534,11 +537,22 @@ Clocking
 --------
 
 The ``clk`` tree starts at the pin in the middle of the north edge. The
-SRAMs' clock pins hang on the register tree like flop clock pins. The top's
-tree is balanced to the partitions' clock pins, with each partition's
-internal latency taken from its timing view. The ``axi_clk`` tree is
-balanced to ``clk`` at the AXI-domain registers, so the crossings between the
-two clocks see little skew.
+SRAMs' clock pins hang on the register tree like flop clock pins. The tree
+builder gives each partition's clock pin a short branch of its own, about
+150 ps from the pin at the slow corner, and a partition's registers sit
+about 280 ps further in. After the tree is built, the top's register
+branches are delayed by strong buffers until the mean clock arrival at the
+top's registers meets the partitions' (clock pin arrival plus the internal
+latency of the timing view), so paths between the levels see the tree's
+own skew and no offset. The ``axi_clk`` tree is then balanced to ``clk`` at
+the AXI-domain registers, so the crossings between the two clocks see
+little skew.
+
+The partition's timing views are written from the parasitics that the
+sign-off command extracts, with via resistance. Views from the layout
+tool's own extraction put the partition's internal latency about 60 ps
+short, and the top balanced against them missed flat timing between the
+levels by 60 ps of setup and 29 ps of hold.
 
 Clock gates use the ``clock_gate`` wrapper on the kit's ICG, with its test
 enable tied to ``test_mode`` so that every gate is open in scan. They gate the
@@ -578,9 +592,18 @@ Top          2.5%     The module's whole current from the bumps through M8 and
                       M9 to the partitions' M6 pins
 ============ ======== ==========================================================
 
+The partition's grid has M5 straps 0.216 um wide and M6 straps 0.288 um
+wide, a VDD and VSS pair of each every 2.7 um, and its M6 straps are its
+supply pins. The top's grid runs up to M9 with 1.6 um straps 25 um apart,
+each VDD strap centred under its column of VDD bumps and each VSS strap
+under its VSS bumps.
+
 The top's sources are supply bumps in a 50 um array per rail, VDD and VSS
-offset by 25 um. Each bump is modelled as its pad's footprint on the M9
-straps, since a point source per bump overstates the drop. At about
+offset by 25 um, leaving out the keep-out. Each bump is modelled as its
+pad's footprint on the M9 straps, since a point source per bump overstates
+the drop: a 16 um pad gives nine feed points 2 um apart along the strap
+under it. ``scripts/bump_sources.py`` writes them into the top's sign-off
+configuration from the floorplan log and the final DEF. At about
 1.9 W/mm2 an estimate gives the top 1.6% with footprints against 3.2% with
 point sources, and the partition about 0.15% (Design review, R10).
 

@@ -5,7 +5,7 @@ Runs
 
 Each row is a run that decided something. Slack is the flow's own timing at
 the stage reached, by the sign-off constraints on extracted wires once
-routed; no whole sign-off run has been made yet. Area is the standard-cell
+routed, unless the row says sign-off or flat. Area is the standard-cell
 area or utilization that the run gave.
 
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
@@ -20,6 +20,11 @@ top, partition views           c35b5f8  routed    +36.4    0        +9.6     non
 bench workload                 91103fc  RTL       n/a      n/a      n/a      n/a        n/a        n/a
 rank, registered idle phases   0c5f208  routed    +16.2    0        +13.2    none       0          64.5%, 59,548
 top, on those views            0c5f208  routed    +15.5    0        +5.5     none       0          67.7%, 57,432
+top, flat on those views       0c5f208  flat      -59.6    -273     -29.3    n/a        n/a        n/a
+top, views from sign-off RC    2a0f089  flat      +26.0    0        +6.9     n/a        n/a        n/a
+rank, final layout             4d737dc  routed    +13.8    0        +10.6    none       0          64.2%, 59,031
+top, final layout              d72064a  routed    +32.7    0        +15.1    none       0          67.8%, 61,424
+top, flat on the final views   d72064a  flat      +20.3    0        +10.7    n/a        n/a        n/a
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -33,7 +38,9 @@ Records:
 - `top-route.rst`: the top's first runs, its long paths, and routing over
   the partitions.
 - `bench-workload.rst`: the throughput miss and its cause.
+- `first-pass.rst`: the whole sign-off runs of both levels, the fixes they
+  called for, and the own checks on the final layouts.
 
-`nmp_rank_route.png` and `nmp_top_route.png` are the routed partition and
-top of commit 0c5f208, drawn by `make image-rank STAGE=5_route` and
-`make image-top STAGE=5_route`.
+`nmp_rank_route.png` and `nmp_top_route.png` are the final partition and
+top of commit d72064a, drawn by `make image-rank STAGE=6_final` and
+`make image-top STAGE=6_final`.

@@ -11,6 +11,6 @@ foreach file $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros and pins, without the supply straps
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Draw cells, macros and pins, without the supply straps, at 0.3 um a pixel
+save_image -resolution 0.3 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

@@ -39,9 +39,9 @@ lib = { slow = "build/nmp_rank/views/nmp_rank_WC.lib", typical = "build/nmp_rank
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_rank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after the floorplan; each partition's scan_in is rewired from the RTL's chain to the top's flops and lockup latches"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan"
 
 # Core reset
 [[crossing]]

@@ -55,6 +55,7 @@ module sched_refresh (
   logic        load_wait;
   logic [9:0]  wait_count;
   logic [10:0] ctrl_timer;
+  logic [9:0]  ctrl_rfc;
   logic        ctrl_busy;
   logic        refi_on;
   logic [12:0] refi_count;
@@ -185,18 +186,22 @@ module sched_refresh (
 
   // Hold the controller update from the cycle after REFab reaches the DFI
   // bus, two registers on, until tRFC has passed there, and keep commands
-  // off for three cycles more so that a late dfi_ctrlupd_ack is seen
+  // off for three cycles more so that a late dfi_ctrlupd_ack is seen. The
+  // window compares with the tRFC of its own REFab, held in ctrl_rfc, so
+  // that an apply during the window neither ends nor reopens it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_timer      <= '0;
+      ctrl_rfc        <= '0;
       dfi_ctrlupd_req <= 1'b0;
     end else begin
       if (fire_refab) begin
         ctrl_timer <= {1'b0, t_rfc} + 11'd4;
+        ctrl_rfc   <= t_rfc;
       end else if (ctrl_timer != 11'd0) begin
         ctrl_timer <= ctrl_timer - 11'd1;
       end
-      dfi_ctrlupd_req <= (ctrl_timer >= 11'd5) && (ctrl_timer <= {1'b0, t_rfc} + 11'd3);
+      dfi_ctrlupd_req <= (ctrl_timer >= 11'd5) && (ctrl_timer <= {1'b0, ctrl_rfc} + 11'd3);
     end
   end
 

@@ -9,6 +9,8 @@ module nmp_phy_model
   input  logic            core_reset_n,
   input  logic            checking,
   input  engine_config_t  timing,
+  input  engine_config_t  timing_before,
+  input  logic            apply_in_flight,
   input  phy_policy_t     policy,
   input  longint unsigned seed,
 
@@ -50,8 +52,7 @@ module nmp_phy_model
   logic            request_previous = 1'b0;
   longint          refresh_cycle = -1_000_000;
   int              refresh_length = 0;
-  int              refresh_shortest = 0;
-  int              refresh_longest = 0;
+  int              refresh_length_before = 0;
   int              ack_delay = -1;
   int              ack_hold = 0;
   logic            ack_previous = 1'b0;
@@ -88,6 +89,11 @@ module nmp_phy_model
       return 0;
     end
     return int'(random_output(random_state) % 32'(limit));
+  endfunction
+
+  // Whether a request that fell this many cycles after REFab ended tRFC
+  function automatic bit ends_window(longint elapsed, int length);
+    return elapsed >= longint'(length) - 1 && elapsed <= longint'(length) + 1;
   endfunction
 
   always @(posedge clk) begin
@@ -143,18 +149,13 @@ module nmp_phy_model
 
     // Controller update: requested from the cycle after REFab to the end of tRFC
     if (checking && core_reset_n) begin
-      // An apply during tRFC may change it, so either value may end the request
+      // The engine holds the tRFC of each REFab for its window. A REFab
+      // while an apply is in flight may still carry the previous tRFC, so
+      // that one may end the request too.
       if (refresh) begin
         refresh_cycle = cycle;
         refresh_length = effective(int'(timing.t_rfc));
-        refresh_shortest = refresh_length;
-        refresh_longest = refresh_length;
-      end
-      if (effective(int'(timing.t_rfc)) < refresh_shortest) begin
-        refresh_shortest = effective(int'(timing.t_rfc));
-      end
-      if (effective(int'(timing.t_rfc)) > refresh_longest) begin
-        refresh_longest = effective(int'(timing.t_rfc));
+        refresh_length_before = apply_in_flight ? effective(int'(timing_before.t_rfc)) : refresh_length;
       end
       if (ctrlupd_req && !request_previous && cycle != refresh_cycle + 1) begin
         fail($sformatf("%s: dfi_ctrlupd_req rose %0d cycles after the last REFab", label(),
@@ -163,10 +164,15 @@ module nmp_phy_model
       if (!ctrlupd_req && cycle == refresh_cycle + 1) begin
         fail($sformatf("%s: dfi_ctrlupd_req did not rise in the cycle after REFab", label()));
       end
-      if (!ctrlupd_req && request_previous &&
-          (cycle < refresh_cycle + refresh_shortest - 1 || cycle > refresh_cycle + refresh_longest + 1)) begin
-        fail($sformatf("%s: dfi_ctrlupd_req fell %0d cycles after REFab, tRFC is %0d", label(),
-                       cycle - refresh_cycle, refresh_length));
+      if (!ctrlupd_req && request_previous && !ends_window(cycle - refresh_cycle, refresh_length) &&
+          !ends_window(cycle - refresh_cycle, refresh_length_before)) begin
+        if (refresh_length_before != refresh_length) begin
+          fail($sformatf("%s: dfi_ctrlupd_req fell %0d cycles after REFab, tRFC is %0d or %0d", label(),
+                         cycle - refresh_cycle, refresh_length, refresh_length_before));
+        end else begin
+          fail($sformatf("%s: dfi_ctrlupd_req fell %0d cycles after REFab, tRFC is %0d", label(),
+                         cycle - refresh_cycle, refresh_length));
+        end
       end
       if (command && ack_previous && ack_before) begin
         fail($sformatf("%s: command while dfi_ctrlupd_ack is high", label()));

@@ -76,6 +76,8 @@ module tb_nmp;
 
   // Bench state shared with the models
   engine_config_t  active_config = default_config();
+  engine_config_t  previous_config = default_config();
+  logic            apply_in_flight = 1'b0;
   logic [3:0]      scoreboard_bursts = 4'd4;
   phy_policy_t     phy_policy[4];
   logic            inject_beat[4];
@@ -345,6 +347,8 @@ module tb_nmp;
       .core_reset_n       (rst_n),
       .checking           (checking),
       .timing             (active_config),
+      .timing_before      (previous_config),
+      .apply_in_flight    (apply_in_flight),
       .policy             (phy_policy[rank]),
       .seed               (seed),
       .address_p0         (dfi_address[rank][0]),
@@ -540,11 +544,22 @@ module tb_nmp;
     write_register(REGISTER_CTRL, 32'd1);
   endtask
 
+  // Move the models to a configuration about to be applied. The engine
+  // keeps the previous one until the apply is done, so the PHY model takes
+  // either while the apply is in flight.
+  function automatic void expect_config(engine_config_t value);
+    previous_config = active_config;
+    active_config = value;
+    scoreboard_bursts = value.row_bursts;
+    apply_in_flight = 1'b1;
+  endfunction
+
   task automatic wait_apply_done(string what);
     logic [31:0] value;
     for (int poll = 0; poll < 64; poll++) begin
       read_register(REGISTER_CTRL, value);
       if (!value[0]) begin
+        apply_in_flight = 1'b0;
         return;
       end
     end
@@ -561,8 +576,7 @@ module tb_nmp;
       write_register(REGISTER_ERR, 32'h1 << ERR_APPLY_REJECT);
     end
     if (accept) begin
-      active_config = value;
-      scoreboard_bursts = value.row_bursts;
+      expect_config(value);
     end
     write_apply();
     wait_apply_done("apply");
@@ -1225,8 +1239,7 @@ module tb_nmp;
     note("registers: two apply writes back to back, then the engine at 256 elements");
     configuration = ddr5_8400_config(8);
     write_configuration(configuration);
-    active_config = configuration;
-    scoreboard_bursts = configuration.row_bursts;
+    expect_config(configuration);
     write_apply();
     write_register(REGISTER_CTRL, 32'd1);
     wait_apply_done("second apply write");

@@ -12,6 +12,8 @@ OTHER_FLOP = re.compile(r"DFF")
 LATCH = re.compile(r"(DLL|DHL)")
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"INV")
+# The AND gate that holds a partition's scan input low outside shift
+SCAN_GATE = re.compile(r"AND2")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 TOKEN = re.compile(r"""
@@ -54,6 +56,7 @@ class Chain:
         self.latches = 0
         self.buffers = 0
         self.inverters = 0
+        self.gates = 0
         self.blocks = []
         self.links = []
         self.error = None
@@ -388,6 +391,7 @@ def trace_module(name, modules, traced):
                 chain.latches += part.latches
                 chain.buffers += part.buffers
                 chain.inverters += part.inverters
+                chain.gates += part.gates
                 next_net = level.pin_net(instance, "scan_in", pin_bit)
             elif SCAN_FLOP.match(cell) and pin in ("QN", "Q"):
                 members.append(instance)
@@ -404,6 +408,9 @@ def trace_module(name, modules, traced):
             elif INVERTER.match(cell) and pin == "Y":
                 chain.inverters += 1
                 chain.inverts ^= True
+                next_net = level.pin_net(instance, "A")
+            elif SCAN_GATE.match(cell) and pin == "Y":
+                chain.gates += 1
                 next_net = level.pin_net(instance, "A")
             else:
                 chain.error = "reaches %s pin %s of %s" % (cell, pin, instance.name)
@@ -615,10 +622,11 @@ def main():
         return 1
 
     # Print the table of chains
-    print("%5s %6s %6s %7s %7s %9s %7s  %s" % ("chain", "length", "own", "latches", "buffers", "inverters", "inverts", "blocks"))
+    print("%5s %6s %6s %7s %7s %9s %5s %7s  %s" % ("chain", "length", "own", "latches", "buffers", "inverters", "gates",
+                                                  "inverts", "blocks"))
     for chain in chains:
-        print("%5d %6d %6d %7d %7d %9d %7s  %s" % (
-            chain.index, chain.length, chain.own_flops, chain.latches, chain.buffers, chain.inverters,
+        print("%5d %6d %6d %7d %7d %9d %5d %7s  %s" % (
+            chain.index, chain.length, chain.own_flops, chain.latches, chain.buffers, chain.inverters, chain.gates,
             "yes" if chain.inverts else "no", " ".join(chain.blocks) or "-"))
     total = sum(chain.length for chain in chains)
     print("scan chains: %d chains, %d flops, longest %d, shortest %d" % (

@@ -140,6 +140,52 @@ proc link {net order} {
   return $net
 }
 
+# Note the gates that synthesis put ahead of the partitions' scan inputs
+# The RTL gates each partition's scan_in with scan_en. The stitch below
+# puts a gate of its own at each pin, so these are removed once it is done.
+proc driver_inst {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set old_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nmp_rank"} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver ne "" && [lsearch -exact $old_gates $driver] < 0} {
+      lappend old_gates $driver
+    }
+  }
+}
+
+# Feed a partition's scan input through an AND gate with scan_en
+# In functional mode the partition then sees its scan inputs low, as in
+# the RTL, whichever flop or latch ends the chain ahead of it.
+set ::scan_en_net [port_net scan_en]
+set ::gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+proc gate_scan_in {rank chain net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$rank findITerm "scan_in\[$chain\]"]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  set gate [odb::dbInst_create $block $::gate_master "[$rank getName]_scan_gate_$chain"]
+  set pin_box [$pin getBBox]
+  $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $::scan_en_net
+  set gated [odb::dbNet_create $block "[$rank getName]_scan_in_$chain"]
+  [$gate findITerm Y] connect $gated
+  $pin connect $gated
+}
+
 # Sort the scan flops by clock port
 set core_flops {}
 set axi_flops {}
@@ -175,14 +221,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [snake [lrange $by_x $first $last]]
 
   set start [port_net "scan_in\[$chain\]"]
-  set rank_in [[lindex $ranks 0] findITerm "scan_in\[$chain\]"]
-  if {[$rank_in getNet] eq $start} {
-    $rank_in disconnect
-  }
   set net [link $start $order]
 
   foreach rank $ranks {
-    move_pin [$rank findITerm "scan_in\[$chain\]"] $net
+    gate_scan_in $rank $chain $net
     set rank_out [$rank findITerm "scan_out\[$chain\]"]
     set out_net [$rank_out getNet]
     if {$out_net ne "NULL"} {
@@ -220,5 +262,53 @@ set net [link [port_net "scan_in\[16\]"] $order]
 drive_port "scan_out\[16\]" $net
 puts "Scan: chain 16, [llength $order] flops, ends at [[lindex $order end] getName]"
 
-# Connect the supplies of the new latches and buffers
+# Remove the synthesized gating, which now drives nothing
+# Its cone may hold buffers and gates ahead of the old driver, so each
+# instance whose outputs are left without a load goes, and then its own
+# drivers are looked at, up to the ports, flops and partitions.
+proc unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set output [$iterm getNet]
+    if {[llength [$output getBTerms]]} { return 0 }
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} { return 0 }
+    }
+  }
+  return 1
+}
+
+set removed 0
+set queue [lmap gate $old_gates { $gate getName }]
+while {[llength $queue]} {
+  set gate [$block findInst [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$gate eq "NULL" || ![unloaded $gate]} continue
+  set inputs {}
+  set outputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $gate
+  incr removed
+  foreach output $outputs {
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach input $inputs {
+    set driver [driver_inst $input]
+    if {$driver ne "" && [regexp {^(BUF|INV|AND|NAND|OR|NOR|TIE|HB)} [[$driver getMaster] getName]]} {
+      lappend queue [$driver getName]
+    }
+  }
+}
+puts "Scan: $removed cells of the synthesized gating removed from the partitions' scan inputs"
+
+# Connect the supplies of the new latches and buffers and gates
 global_connect

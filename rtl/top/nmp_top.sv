@@ -264,6 +264,7 @@ module nmp_top (
   logic [3:0][CFG_WIDTH-1:0] rank_cfg;
   logic [3:0]                st_idle;
   logic [3:0][15:0]          st_dropped;
+  logic [3:0][15:0]          rank_scan_in;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][15:0]          rank_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -528,6 +529,15 @@ module nmp_top (
   // partitions' chains in order and chain 16 are stitched in the layout.
   assign scan_out = '0;
 
+  // Gate each partition's scan inputs with scan_en
+  // The layout stitch keeps these gates at the partitions' pins, so that
+  // the partitions' scan inputs stay low in functional mode whatever
+  // order the chains take through the top's flops and lockup latches.
+  assign rank_scan_in[0] = {16{scan_en}} & scan_in[15:0];
+  assign rank_scan_in[1] = {16{scan_en}} & rank_scan_out[0];
+  assign rank_scan_in[2] = {16{scan_en}} & rank_scan_out[1];
+  assign rank_scan_in[3] = {16{scan_en}} & rank_scan_out[2];
+
   // Rank partitions, west to east
   nmp_rank u_rank0 (
     .clk                 (clk),
@@ -589,7 +599,7 @@ module nmp_top (
     .dfi_phyupd_ack      (dfi0_phyupd_ack),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[15:0]),
+    .scan_in             (rank_scan_in[0]),
     .scan_out            (rank_scan_out[0])
   );
 
@@ -653,7 +663,7 @@ module nmp_top (
     .dfi_phyupd_ack      (dfi1_phyupd_ack),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (rank_scan_out[0]),
+    .scan_in             (rank_scan_in[1]),
     .scan_out            (rank_scan_out[1])
   );
 
@@ -717,7 +727,7 @@ module nmp_top (
     .dfi_phyupd_ack      (dfi2_phyupd_ack),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (rank_scan_out[1]),
+    .scan_in             (rank_scan_in[2]),
     .scan_out            (rank_scan_out[2])
   );
 
@@ -781,7 +791,7 @@ module nmp_top (
     .dfi_phyupd_ack      (dfi3_phyupd_ack),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (rank_scan_out[2]),
+    .scan_in             (rank_scan_in[3]),
     .scan_out            (rank_scan_out[3])
   );
 

@@ -60,7 +60,8 @@ Hold `scan_en` and `test_mode` at 0 in functional use. In scan shift both
 are 1 and both clocks run at 10 ns. The 17 chains start at `scan_in[16:0]`
 and end at `scan_out[16:0]`. Chains 0 to 15 pass through the top's `clk`
 flops and then through the same chain of each partition, with a lockup latch
-after each partition. Chain 16 holds the `s_axi_aclk` flops.
+after each partition. Each partition's scan inputs are gated by `scan_en`.
+Chain 16 holds the `s_axi_aclk` flops.
 
 The partitions' registers sit about 280 ps behind their clock pins at the
 slow corner. The top's tree reaches the partitions' pins first, and its
@@ -73,8 +74,8 @@ Power
 -----
 
 The top's supply is a mesh up to M9, fed from bumps 50 um apart per rail,
-with VDD and VSS offset by 25 um. Each rail's 8 um M9 straps run north to
-south under its bumps, 50 um apart; M8 carries 1.5 um straps every 5 um and
+with VDD and VSS offset by 25 um. Each column of bumps lands on four 1.8 um
+M9 straps of its rail running north to south; M8 carries 1.5 um straps every 5 um and
 M7 a pair every 5.4 um, which also lands on the partitions' M6 supply pins.
 The bump positions are printed by the floorplan (`Power grid: bump`) and
 are the power sources of the top's sign-off configuration. The static drop budget is 2.5% in the top

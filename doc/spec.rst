@@ -576,7 +576,10 @@ top:
 - Chain 16 holds the ``axi_clk`` flops alone.
 
 The lockup latches take up the difference between the clock arrival inside a
-partition and in the next one.
+partition and in the next one. Each partition's scan input passes an AND
+gate with ``scan_en``, written in the RTL and kept by the stitch at the
+partition's pin, so that the partitions' scan inputs stay low in
+functional mode whatever drives them in the chain.
 
 Power
 -----
@@ -594,14 +597,15 @@ Top          2.5%     The module's whole current from the bumps through M8 and
 
 The partition's grid has M5 straps 0.216 um wide and M6 straps 0.288 um
 wide, a VDD and VSS pair of each every 2.7 um, and its M6 straps are its
-supply pins. The top's grid runs up to M9 with 1.6 um straps 25 um apart,
-each VDD strap centred under its column of VDD bumps and each VSS strap
-under its VSS bumps.
+supply pins. The top's grid runs up to M9. The deck allows M9 at most
+2 um wide, so each column of bumps lands on four 1.8 um straps of its rail,
+3.8 um apart and centred on the column, and the columns of VDD and VSS
+alternate every 25 um.
 
 The top's sources are supply bumps in a 50 um array per rail, VDD and VSS
 offset by 25 um, leaving out the keep-out. Each bump is modelled as its
 pad's footprint on the M9 straps, since a point source per bump overstates
-the drop: a 16 um pad gives nine feed points 2 um apart along the strap
+the drop: a 16 um pad gives five feed points 4 um apart along each strap
 under it. ``scripts/bump_sources.py`` writes them into the top's sign-off
 configuration from the floorplan log and the final DEF. At about
 1.9 W/mm2 an estimate gives the top 1.6% with footprints against 3.2% with

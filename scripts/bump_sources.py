@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Supply sources of the top's drop analysis, from its floorplan log and DEF."""
 
-# Each bump is a 16 um pad on an M9 strap of its rail. The pad feeds the
-# strap along its footprint, so it becomes nine feed points 2 um apart on
-# the strap's centre line, clipped to the strap.
+# Each bump is a 16 um pad over the M9 straps of its rail. The pad feeds
+# each strap under it along its footprint, so it becomes five feed points
+# 4 um apart on each such strap's centre line, clipped to the strap.
 import re
 import sys
 
 PAD_UM = 16.0
-POINTS = 9
+POINTS = 5
 
 if len(sys.argv) != 3:
     sys.exit("usage: bump_sources.py FLOORPLAN_LOG DEF")
@@ -58,17 +58,18 @@ if units is None or not straps["VDD"] or not straps["VSS"]:
 
 # Put each bump's points on the strap under it
 print("# Supply bumps, written by scripts/bump_sources.py from the floorplan log and DEF")
-print(f"# ({len(bumps['VDD'])} VDD and {len(bumps['VSS'])} VSS bumps, each a {PAD_UM:g} um pad on an M9 strap)")
+print(f"# ({len(bumps['VDD'])} VDD and {len(bumps['VSS'])} VSS bumps, each a {PAD_UM:g} um pad over M9 straps)")
 print("[power.sources]")
 for net in ("VDD", "VSS"):
     print(f"{net} = [")
     for x, y in bumps[net]:
-        under = [strap for strap in straps[net] if abs(strap[0] - x) <= strap[1] / 2 and strap[2] <= y <= strap[3]]
+        under = [strap for strap in straps[net]
+                 if abs(strap[0] - x) + strap[1] / 2 <= PAD_UM / 2 and strap[2] <= y <= strap[3]]
         if not under:
             sys.exit(f"bump_sources: no {net} strap under the bump at ({x}, {y})")
-        centre, width, bottom, top = under[0]
         step = PAD_UM / (POINTS - 1)
         ys = [y - PAD_UM / 2 + i * step for i in range(POINTS)]
-        points = ", ".join(f'["M9", {centre:.3f}, {point:.3f}]' for point in ys if bottom <= point <= top)
+        points = ", ".join(f'["M9", {centre:.3f}, {point:.3f}]'
+                           for centre, width, bottom, top in sorted(under) for point in ys if bottom <= point <= top)
         print(f"  {points},")
     print("]")

@@ -15,7 +15,8 @@ proc tree_leaves {net} {
     set driver_box ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver_box [[$iterm getInst] getBBox]
+        set driver [$iterm getInst]
+        set driver_box [$driver getBBox]
       }
     }
     foreach iterm [$net getITerms] {
@@ -27,32 +28,60 @@ proc tree_leaves {net} {
           lappend queue [$output getNet]
         }
       } elseif {[regexp {^(SDF|DFF)} $master] && $driver_box ne ""} {
-        dict set leaves [$net getName] [list $net [$driver_box xCenter] [$driver_box yCenter]]
+        dict set leaves [$net getName] [list $driver [$driver_box xCenter] [$driver_box yCenter]]
       }
     }
   }
   return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest leaf below its old net
+# Give each SRAM clock pin a buffer of its own beside the pin
+# The new buffer is a sibling of the nearest leaf buffer below the pin's
+# old net, so the SRAM is clocked at the registers' depth. Hung on the
+# leaf itself, the pin's 25 fF gave the leaf's registers 103 ps of slew at
+# the typical corner, against 60 ps.
 foreach entry $::sram_clock_pins {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
   dict for {name leaf} [tree_leaves [$block findNet $net_name]] {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf buffer leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    set best [$block findNet $net_name]
+    error "no leaf buffer below $net_name for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+
+  set macro [$iterm getInst]
+  set master [[ord::get_db] findMaster [regsub {^BUFx[0-9]+f?_} [[$best getMaster] getName] BUFx12f_]]
+  if {$master eq "NULL"} {
+    set master [$best getMaster]
+  }
+  set tag "[$macro getName]_[[$iterm getMTerm] getName]"
+  set clock_buffer [odb::dbInst_create $block $master "${tag}_buffer"]
+  set clock_net [odb::dbNet_create $block $tag]
+  $clock_net setSigType CLOCK
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isInputSignal] && [$leaf_pin getNet] ne "NULL"} {
+      [$clock_buffer findITerm [[$leaf_pin getMTerm] getName]] connect [$leaf_pin getNet]
+    }
+  }
+  foreach buffer_pin [$clock_buffer getITerms] {
+    if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $clock_net }
+  }
+  $iterm connect $clock_net
+
+  # Put the buffer just off the pin edge; detailed placement legalizes it
+  set macro_box [$macro getBBox]
+  set side [expr {$x - [$macro_box xMin] > [$macro_box xMax] - $x ? 1 : -1}]
+  $clock_buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
+  $clock_buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s/%s on a copy of %s, %.1f um away" [$macro getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
 
@@ -156,7 +185,8 @@ while {$rounds < 6 && [mean_latency clk] < $partition_target - $step / 2} {
     set driver_box ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver_box [[$iterm getInst] getBBox]
+        set driver [$iterm getInst]
+        set driver_box [$driver getBBox]
       }
     }
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
@@ -203,5 +233,13 @@ report_clock_latency -include_internal_latency
 # is as long as the partitions' internal latency, and needs a few hold
 # buffers, more than the repair allows by default.
 repair_timing_helper -max_buffer_percent 40
+
+# Repair the electrical limits of the test_mode nets
+# test_mode is held at 0 for timing, so its nets carry no slew and repair
+# passes them by, while sign-off holds them to the limits: a BUFx2 on a
+# 160 um branch read 348 ps against 317 ps at the slow corner.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,6 @@ set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set bump_pitch 50.0
 set bump_x [expr {fmod($die_width / 2 - $bump_pitch / 4, $bump_pitch)}]
 set bump_y [expr {fmod($die_height / 2 - $bump_pitch / 4, $bump_pitch)}]
-set m9_width 8.0
 
 # Strap the standard-cell rows
 # The M5 straps are twice as dense as the M6 straps, so that a narrow SRAM
@@ -31,14 +30,24 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Add the upper mesh over the whole die
 # M7 straps also reach the partitions' M6 supply pins. With M7 at 10.8 um,
 # 1.6 um M8 and M9 straps, the first sign-off run read 4.3% on VDD and 4.9%
-# on VSS against 2.5%, so the M7 pitch is halved, M8 takes 1.5 um
+# on VSS against 2.5%, so the M7 pitch is halved and M8 takes 1.5 um
 # straps on a 5 um pitch (no signal runs there; wider straps need 1 um of
-# spacing) and M9 straps are 8 um wide.
+# spacing).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
-# The offset places each VDD strap's centre line under its bumps.
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-  -pitch $bump_pitch -offset $bump_x -starts_with POWER
+
+# Put four M9 straps under each bump column of its rail
+# The deck allows M9 at most 2 um wide, so each 16 um bump lands on four
+# 1.8 um straps 3.8 um apart, centred on the bump, in place of one wide
+# strap.
+set m9_width 1.8
+set m9_step 3.8
+foreach {net column} [list VDD $bump_x VSS [expr {$bump_x + $bump_pitch / 2}]] {
+  for {set strap 0} {$strap < 4} {incr strap} {
+    set centre [expr {fmod($column + ($strap - 1.5) * $m9_step + $bump_pitch, $bump_pitch)}]
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch -offset $centre
+  }
+}
 
 # Connect the layers
 # The cut pitches on V6 and V8 keep pdngen's via arrays within the kit's

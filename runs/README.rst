@@ -38,6 +38,8 @@ Records:
 - `top-route.rst`: the top's first runs, its long paths, and routing over
   the partitions.
 - `bench-workload.rst`: the throughput miss and its cause.
+- `after-freeze.rst`: the refresh window, the bench's apply timing, and the
+  top's scan gates, SRAM clock buffers and M9 straps, by partial runs.
 - `first-pass.rst`: the whole sign-off runs of both levels, the fixes they
   called for, and the own checks on the final layouts.
 

@@ -2,18 +2,18 @@ name,figure,value
 nmp_rank,bench_lanes,16
 nmp_rank,bench_module_gbps,130.45
 nmp_rank,bench_module_gbps_avg,117.24
-nmp_rank,cell_area_um2,8645.77
+nmp_rank,cell_area_um2,8740.21
 nmp_rank,core_area_um2,20603.3
 nmp_rank,die_area_um2,21228.5
 nmp_rank,excepted_endpoints,0
 nmp_rank,exceptions,4
-nmp_rank,hold_slack_ns,0.01072
+nmp_rank,hold_slack_ns,0.002487
 nmp_rank,period_ns,0.952
-nmp_rank,power_mw,126.12
-nmp_rank,setup_slack_ns,0.020798
-nmp_rank,synth_cells,45468
-nmp_rank,timed_endpoints,43892
-nmp_rank,wire_length_um,380254
+nmp_rank,power_mw,126.221
+nmp_rank,setup_slack_ns,0.020345
+nmp_rank,synth_cells,45913
+nmp_rank,timed_endpoints,43932
+nmp_rank,wire_length_um,378771
 nmp_top,bench_lanes,16
 nmp_top,bench_module_gbps,130.45
 nmp_top,bench_module_gbps_avg,117.24

@@ -64,3 +64,13 @@ nothing to fix at placement, so run 2 decides whether the routed branch
 still misses.
 
 The drc deck was not rerun on either new layout.
+
+Run 2 (`build/signoff_try/top2`), with the cone removal and the repair with
+the case released, passed structure and equiv and still failed electrical:
+`u_rank2/test_mode` 446.5 ps and `load_slew20894/A` 450.4 ps at the slow
+corner, against 317 and 320 ps, on a BUFx2 driving a 188 um branch. A trial
+that sized every buffer of the `test_mode` tree to BUFx12f and held it with
+dont_touch cured that branch, but kept repair from splitting the nets, and
+16 clock-gate SE pins read up to 332 ps (`build/signoff_try/top4`). It was
+not kept. The scan shift simulation passed on the run 2 netlist through all
+17 chains (`make scan-shift-top`).

@@ -23,36 +23,10 @@ foreach lib [[ord::get_db] getLibs] {
 # Write the whole netlist
 write_verilog -remove_cells $physical $::env(EQ_NETLIST)
 
-# Chain the partitions' scan pins in the copy as the RTL does
-# The top's scan hook feeds each partition from the top's flops or a
-# lockup latch. In functional mode nothing reads those pins, but the
-# partitions are compared at their pins, so the copy takes the RTL's
-# order (scan_in ports, then each partition's scan_out) back.
-set partitions [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $::env(EQ_BOXES)} continue
-  list [$inst getName] $inst
-}]]
-set partitions [lmap entry $partitions { lindex $entry 1 }]
-if {[llength $partitions]} {
-  foreach iterm [[lindex $partitions 0] getITerms] {
-    if {![regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> chain]} continue
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach partition $partitions {
-      set input [$partition findITerm "scan_in\[$chain\]"]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
-      set output [$partition findITerm "scan_out\[$chain\]"]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$partition getName]_eqcheck_scan_$chain"]
-        $output connect $net
-      }
-    }
-  }
-  puts "eqcheck netlist: [llength $partitions] partitions chained as in the RTL"
-}
+# The partitions' scan pins stay as layout stitched them
+# Each partition's scan_in comes from an AND gate that scan_en opens, in
+# the RTL and in the layout alike, so with scan_en held at 0 both sides
+# drive those pins low, whichever chain order feeds the gates.
 
 # Write a copy without the scan outputs
 # The RTL ties them low until the layout stitches the chains, so the

@@ -262,9 +262,11 @@ if {$design eq "nmp_top"} {
 
   # Trace each chain from scan_in to scan_out
   # Chains 0 to 15 pass the top's clk flops and then each partition in
-  # turn, with a lockup latch after every partition's scan_out. Chain 16
-  # holds the s_axi_aclk flops alone. Buffers and inverters that repair
-  # put on a chain are passed through.
+  # turn, with a lockup latch after every partition's scan_out. Each
+  # partition's scan_in comes from an AND gate whose other input is
+  # scan_en, so that the partitions' scan inputs stay low in functional
+  # operation. Chain 16 holds the s_axi_aclk flops alone. Buffers and
+  # inverters that repair put on a chain are passed through.
   puts "check_floorplan: scan chains"
   proc chain_loads {net} {
     set found {}
@@ -280,7 +282,8 @@ if {$design eq "nmp_top"} {
         set cell [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {([string match SDF* $cell] && $pin eq "SI") || ([string match DLL* $cell] && $pin eq "D")
-            || ($cell eq "nmp_rank" && [string match scan_in* $pin])} {
+            || ($cell eq "nmp_rank" && [string match scan_in* $pin])
+            || ([regexp {^AND2x[0-9]+_} $cell] && [regexp {_scan_gate_[0-9]+$} [$inst getName]] && $pin eq "A")} {
           lappend found $iterm
         } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
           foreach output [$inst getITerms] {
@@ -292,7 +295,7 @@ if {$design eq "nmp_top"} {
     return $found
   }
 
-  # Trace a clock pin back to its port, through buffers and clock gates
+  # Trace a pin back to its port, through buffers and clock gates
   proc clock_port {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -327,7 +330,8 @@ if {$design eq "nmp_top"} {
   for {set chain 0} {$chain <= 16} {incr chain} {
     set clock [expr {$chain < 16 ? "clk" : "s_axi_aclk"}]
     set wanted [expr {$chain < 16 ? [list flops \
-      u_rank0 lockup u_rank1 lockup u_rank2 lockup u_rank3 lockup "scan_out\[$chain\]"] : [list flops "scan_out\[$chain\]"]}]
+      gate u_rank0 lockup gate u_rank1 lockup gate u_rank2 lockup gate u_rank3 lockup "scan_out\[$chain\]"] \
+      : [list flops "scan_out\[$chain\]"]}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set path {}
     set length 0
@@ -353,6 +357,13 @@ if {$design eq "nmp_top"} {
           miss "chain $chain passes [$inst getName], which is not on $clock"
         }
         set net [[$inst findITerm QN] getNet]
+      } elseif {[regexp {^AND2x[0-9]+_} $cell] && [regexp {_scan_gate_[0-9]+$} [$inst getName]]} {
+        lappend path gate
+        # The gate's other input is the scan enable, through its tree
+        if {[clock_port [$inst findITerm B]] ne "scan_en"} {
+          miss "scan gate [$inst getName] on chain $chain is not enabled by scan_en"
+        }
+        set net [[$inst findITerm Y] getNet]
       } elseif {$cell eq "nmp_rank"} {
         set pin [[$item getMTerm] getName]
         if {$pin ne "scan_in\[$chain\]"} {

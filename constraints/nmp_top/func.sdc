@@ -83,14 +83,9 @@ set_output_delay {*}$axi_edge 0 [get_ports {scan_out[16]}]
 set_false_path -from [get_ports {scan_in*}]
 set_false_path -to [get_ports {scan_out*}]
 
-# The partitions' scan inputs take shift data only, which the partitions
-# ignore while scan_en is low. Their timing models check them against clk
-# all the same, and the lockup latch ahead of each one launches on the
-# falling edge, so the setup check is left to the scan_shift mode. Hold
-# stays, since the latch is there for it. The equivalence proof of both
-# levels, with scan_en held at 0, shows that these pins reach no register
-# of the function, since the RTL reads no scan input.
-set_false_path -setup -to [get_pins {u_rank*/scan_in*}]
+# The partitions' scan inputs come from AND gates that scan_en opens, so
+# with scan_en held at 0 here they are constant and have no path; the
+# scan_shift mode times them.
 
 # Core reset
 # rst_n is asynchronous at the pin and reaches only the first stage of its

@@ -234,12 +234,5 @@ report_clock_latency -include_internal_latency
 # buffers, more than the repair allows by default.
 repair_timing_helper -max_buffer_percent 40
 
-# Repair the electrical limits of the test_mode nets
-# test_mode is held at 0 for timing, so its nets carry no slew and repair
-# passes them by, while sign-off holds them to the limits: a BUFx2 on a
-# 160 um branch read 348 ps against 317 ps at the slow corner.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose

@@ -89,3 +89,17 @@ bench-lanes8:
 	  fi; \
 	done
 	@echo "bench-lanes8: all runs passed"
+
+# M4 width at the top with the SRAMs' pins drawn
+# It stands in for the top's drc item rule/M4.W.3 (see signoff/pending):
+# sign-off leaves out the pins of the SRAMs inside the partitions. The bad
+# input adds a lone 0.216 x 0.096 um M4 pad, which must fail the check.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+M4_PADS_GDS := build/nmp_top/orfs/results/asap7/nmp_top/base/6_final.gds
+M4_PADS_LEFS := $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+.PHONY: m4-pads-top m4-pads-bad
+m4-pads-top:
+	$(KLAYOUT_PYTHON) scripts/m4_pads.py $(M4_PADS_GDS) $(M4_PADS_LEFS)
+
+m4-pads-bad:
+	! $(KLAYOUT_PYTHON) scripts/m4_pads.py $(M4_PADS_GDS) $(M4_PADS_LEFS) --inject 350 220.01

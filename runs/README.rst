@@ -25,6 +25,10 @@ top, views from sign-off RC    2a0f089  flat      +26.0    0        +6.9     n/a
 rank, final layout             4d737dc  routed    +13.8    0        +10.6    none       0          64.2%, 59,031
 top, final layout              d72064a  routed    +32.7    0        +15.1    none       0          67.8%, 61,424
 top, flat on the final views   d72064a  flat      +20.3    0        +10.7    n/a        n/a        n/a
+rank, after the freeze         a5dfd62  routed    +11.7    0        -0.7     none       0          64.7%, 59,990
+rank, whole run after freeze   fcdef13  sign-off  +20.3    0        +2.5     n/a        0          65.2%, 59,990
+top, after the freeze          fcdef13  routed    +26.6    0        +5.8     none       0          67.5%, 57,027
+top, whole run after freeze    19768ec  sign-off  +31.9    0        +1.0     n/a        0          67.5%, 57,027
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -42,7 +46,11 @@ Records:
   top's scan gates, SRAM clock buffers and M9 straps, by partial runs.
 - `first-pass.rst`: the whole sign-off runs of both levels, the fixes they
   called for, and the own checks on the final layouts.
+- `after-freeze.rst` also holds the CI misses of commit 318ef0c, the trials
+  of more input hold at the partition, and the top's `test_mode` fix.
+- `second-pass.rst`: the whole runs of both levels on the layouts after
+  the freeze, and the own checks on them.
 
-`nmp_rank_route.png` and `nmp_top_route.png` are the final partition and
-top of commit d72064a, drawn by `make image-rank STAGE=6_final` and
+`nmp_rank_route.png` and `nmp_top_route.png` are the final partition (as
+built at commit a5dfd62) and top (built at commit fcdef13), drawn by `make image-rank STAGE=6_final` and
 `make image-top STAGE=6_final`.

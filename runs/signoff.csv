@@ -17,17 +17,17 @@ nmp_rank,wire_length_um,378771
 nmp_top,bench_lanes,16
 nmp_top,bench_module_gbps,130.45
 nmp_top,bench_module_gbps_avg,117.24
-nmp_top,cell_area_um2,9372.88
+nmp_top,cell_area_um2,8952.21
 nmp_top,core_area_um2,144795
 nmp_top,die_area_um2,144804
-nmp_top,excepted_endpoints,99
-nmp_top,exceptions,8
+nmp_top,excepted_endpoints,35
+nmp_top,exceptions,7
 nmp_top,gbps_per_lane,8.15312
-nmp_top,hold_slack_ns,0.013544
+nmp_top,hold_slack_ns,0.000991
 nmp_top,max_delays_ns,0.952
 nmp_top,period_ns,0.952
-nmp_top,power_mw,577.203
-nmp_top,setup_slack_ns,0.040169
-nmp_top,synth_cells,34423
+nmp_top,power_mw,577.229
+nmp_top,setup_slack_ns,0.031879
+nmp_top,synth_cells,35241
 nmp_top,timed_endpoints,58470
-nmp_top,wire_length_um,735308
+nmp_top,wire_length_um,728868

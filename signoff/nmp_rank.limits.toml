@@ -27,3 +27,10 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0                    # 100 MHz shift
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 140.40 x 151.20 um, which starts the core at
+# 55% utilization, the specification's 56% less the routing gaps of the
+# partial-sum columns
+[[goal]]
+figure = "die_area_um2"
+max = 21229

@@ -78,3 +78,9 @@ load_ff = 10.0
 figure = "gbps_per_lane"
 value = "bench_module_gbps / bench_lanes"
 min = 8.375
+
+# Outline at RTL freeze: 601.92 x 240.57 um, the four partitions with
+# their channels along the south edge at about 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 144804

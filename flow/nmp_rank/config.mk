@@ -38,11 +38,13 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = flow/scripts/rank_pdn.tcl
+export POST_PDN_TCL = flow/scripts/rank_sram_pads.tcl
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/scripts/rank_padding.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -72,3 +74,4 @@ export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/rank_padding.tcl

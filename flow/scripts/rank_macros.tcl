@@ -76,11 +76,38 @@ foreach name [lrange $partial_sums 4 7] y $column_rows {
 }
 
 # Keep cells out of the west column's gaps, which are for wires
+# A soft blockage still let repair and legalization put cells there,
+# and the gaps then overflowed in global routing and left the router
+# short of horizontal tracks. The rows across each gap are cut, so that
+# no cell, tap or filler stands in it.
 foreach y [lrange $column_rows 0 1] {
-  set gap_y [expr {$y + $sum_height}]
-  set blockage [odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round($gap_y * $dbu)}] \
-    [expr {round(($west_x + $sum_width) * $dbu)}] [expr {round(($gap_y + $column_gap) * $dbu)}]]
-  $blockage setSoft
+  set gap_x0 [expr {round($west_x * $dbu)}]
+  set gap_x1 [expr {round(($west_x + $sum_width) * $dbu)}]
+  set gap_y0 [expr {round(($y + $sum_height) * $dbu)}]
+  set gap_y1 [expr {round(($y + $sum_height + $column_gap) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $gap_y0 || [$box yMax] > $gap_y1 || [$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($gap_x0 - $x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x0 $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$x0 + $site_width * int(ceil(double($gap_x1 - $x0) / $site_width))}]
+    set east_sites [expr {($x1 - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
 }
 
 # Return buffer at the south edge, over the read-data pins

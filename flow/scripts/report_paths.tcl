@@ -36,9 +36,15 @@ if {[string index $stage 0] >= 5} {
 set out $::env(REPORT_DIR)
 file mkdir $out
 
-# Summarize setup and hold
-set summary [open $out/$stage.summary.txt w]
-puts $summary [format "stage %s, corner %s" $stage $::env(CORNERS)]
+# Summarize setup and hold of this corner
+# Each corner is timed in a session of its own, as sign-off does. With
+# both corners loaded, the port budgets take one register's clock pin as
+# the mean arrival of both, which read input hold at the fast corner
+# 2.4 ps worse than sign-off on the same layout.
+set corner $::env(CORNERS)
+set tag $stage.$corner
+set summary [open $out/$tag.summary.txt w]
+puts $summary [format "stage %s, corner %s" $stage $corner]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 set block [ord::get_db_block]
@@ -56,12 +62,40 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt }
 }
-puts $summary [format "cells %d (%.1f%% SLVT), utilization %.1f%% of %.0f um2 core" $cells \
+set area_line [format "cells %d (%.1f%% SLVT), utilization %.1f%% of %.0f um2 core" $cells \
   [expr {100.0 * $slvt / $cells}] [expr {100.0 * $used / $core_area}] $core_area]
+puts $summary $area_line
+close $summary
+
+# Merge the corners timed so far into the stage's summary
+set corners {}
+set worst [dict create setup {} hold {}]
+set total [dict create setup 0.0 hold 0.0]
+foreach file [lsort [glob $out/$stage.*.summary.txt]] {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  lappend corners [lindex [split [file tail $file] .] 1]
+  foreach kind {setup hold} {
+    if {![regexp "$kind WNS (\\S+) ps, TNS (\\S+) ps" $text -> wns tns]} {
+      error "report_paths: no $kind line in $file"
+    }
+    if {[dict get $worst $kind] eq "" || $wns < [dict get $worst $kind]} {
+      dict set worst $kind $wns
+    }
+    dict set total $kind [expr {[dict get $total $kind] + $tns}]
+  }
+}
+set summary [open $out/$stage.summary.txt w]
+puts $summary [format "stage %s, corner %s" $stage [join $corners " "]]
+foreach kind {setup hold} {
+  puts $summary [format "%s WNS %.1f ps, TNS %.1f ps" $kind [dict get $worst $kind] [dict get $total $kind]]
+}
+puts $summary $area_line
 close $summary
 
 # List the worst endpoints with the logic levels of their paths
-set table [open $out/$stage.endpoints.txt w]
+set table [open $out/$tag.endpoints.txt w]
 puts $table [format "%8s %6s  %-60s %s" slack levels startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -sort_by_slack] {
   set levels -1
@@ -74,6 +108,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpo
 close $table
 
 # Write the worst paths in full
-report_checks -path_delay max -group_path_count 12 -fields {slew cap fanout} -digits 1 > $out/$stage.paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$stage.hold.txt
+report_checks -path_delay max -group_path_count 12 -fields {slew cap fanout} -digits 1 > $out/$tag.paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$tag.hold.txt
+puts [read [open $out/$tag.summary.txt]]
 puts [read [open $out/$stage.summary.txt]]

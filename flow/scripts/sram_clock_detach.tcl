@@ -17,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "SRAM clocks: [llength $::sram_clock_pins] pins detached"
+
+# Pad the wide AND-OR cells for the legalization after the tree
+source flow/scripts/rank_padding.tcl

@@ -164,13 +164,14 @@ views-$(1): abstract-$(1)
 	ls -l $$($(2)_BUILD)/views
 
 # Timing of a saved stage at both corners (STAGE=3_place by default)
-# The stage's constraints name the slow library in set_driving_cell, so
-# the slow corner is always loaded; setup binds there and hold at BC.
+# Each corner is timed in a session of its own, as sign-off times them,
+# and the stage's summary takes the worst of both.
 timing-$(1):
-	$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_paths.tcl \
-	  RUN_LOG_NAME_STEM=timing_$$(or $$(STAGE),3_place) CORNERS="WC BC" \
+	rm -f $$($(2)_BUILD)/timing/$$(or $$(STAGE),3_place).*
+	$$(foreach corner,WC BC,$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_paths.tcl \
+	  RUN_LOG_NAME_STEM=timing_$$(or $$(STAGE),3_place)_$$(corner) CORNERS=$$(corner) \
 	  REPORT_STAGE=$$(or $$(STAGE),3_place) REPORT_DIR=$(CURDIR)/$$($(2)_BUILD)/timing \
-	  REPORT_SDC=$(CURDIR)/constraints/$(2)/func.sdc
+	  REPORT_SDC=$(CURDIR)/constraints/$(2)/func.sdc &&) true
 
 # Picture of a saved stage
 # The layout tool draws none, so the viewer reads the stage as DEF.

@@ -75,3 +75,4 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/rank_padding.tcl
+export POST_DETAIL_ROUTE_TCL = flow/scripts/route_cleanup.tcl

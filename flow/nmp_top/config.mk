@@ -91,6 +91,7 @@ export CAP_MARGIN = 10
 # the partitions use M1 to M5. M8 and M9 carry power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = flow/scripts/route_cleanup.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_report.tcl

@@ -36,6 +36,45 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clocks: [dict size $leaves] free-running leaf buffers"
 
+# Move stray registers to the nearest free-running leaf
+# The tree builder clusters sinks within 40 um whatever lies between
+# them, so a register east of the west partial-sum column could hang on
+# a leaf west of it. Its clock wire then ran 339 um around the column,
+# arrived 140 ps late at the fast corner, and hold repair put 14
+# buffers on its input. A register more than 12 um from its leaf goes
+# to the nearest leaf of the same tree, where that is 8 um closer.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set buffer [driver_of [$clock_pin getNet]]
+  if {$buffer eq "" || ![dict exists $leaves [$buffer getName]]} continue
+  set box [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  lassign [dict get $leaves [$buffer getName]] - leaf_x leaf_y
+  set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  if {$distance <= 12 * $dbu} continue
+  set best ""
+  set best_distance $distance
+  dict for {name leaf} $leaves {
+    lassign $leaf other other_x other_y
+    set other_distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$other_distance < $best_distance} {
+      set best $other
+      set best_distance $other_distance
+    }
+  }
+  if {$best eq "" || $distance - $best_distance < 8 * $dbu} continue
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { $clock_pin connect [$iterm getNet] }
+  }
+  incr moved
+  puts [format "Leaf clocks: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$buffer getName] \
+    [expr {$distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+puts "Leaf clocks: $moved registers moved to a nearer leaf"
+
 # Give each SRAM a clock buffer beside its pins, as a sibling of the
 # nearest leaf buffer
 # The new buffer takes that leaf's input net, so the SRAM is clocked at

@@ -39,10 +39,36 @@ puts "SRAM clocks: [dict size $leaves] free-running leaf buffers"
 # Move stray registers to the nearest free-running leaf
 # The tree builder clusters sinks within 40 um whatever lies between
 # them, so a register east of the west partial-sum column could hang on
-# a leaf west of it. Its clock wire then ran 339 um around the column,
-# arrived 140 ps late at the fast corner, and hold repair put 14
-# buffers on its input. A register more than 12 um from its leaf goes
-# to the nearest leaf of the same tree, where that is 8 um closer.
+# a leaf west of it. Its clock wire then ran around the column, arrived
+# up to 140 ps late at the fast corner, and hold repair put 14 buffers
+# on its input, which the top then missed setup through. A register
+# whose leaf stands across a macro goes to the nearest leaf on its own
+# side, and one more than 12 um from its leaf to a leaf 8 um nearer.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc across_macro {x0 y0 x1 y1 boxes} {
+  set low_x [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 >= $low_x && $bx1 <= $high_x && (($y0 >= $by0 && $y0 <= $by1) || ($y1 >= $by0 && $y1 <= $by1))} {
+      return 1
+    }
+    if {$by0 >= $low_y && $by1 <= $high_y && (($x0 >= $bx0 && $x0 <= $bx1) || ($x1 >= $bx0 && $x1 <= $bx1))} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -54,24 +80,26 @@ foreach inst [$block getInsts] {
   set y [$box yCenter]
   lassign [dict get $leaves [$buffer getName]] - leaf_x leaf_y
   set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-  if {$distance <= 12 * $dbu} continue
+  set across [across_macro $x $y $leaf_x $leaf_y $macro_boxes]
+  if {!$across && $distance <= 12 * $dbu} continue
   set best ""
-  set best_distance $distance
+  set best_distance 1e30
   dict for {name leaf} $leaves {
     lassign $leaf other other_x other_y
     set other_distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$other_distance < $best_distance} {
+    if {$other_distance < $best_distance && ![across_macro $x $y $other_x $other_y $macro_boxes]} {
       set best $other
       set best_distance $other_distance
     }
   }
-  if {$best eq "" || $distance - $best_distance < 8 * $dbu} continue
+  if {$best eq "" || $best eq $buffer || (!$across && $distance - $best_distance < 8 * $dbu)} continue
   foreach iterm [$best getITerms] {
     if {[$iterm isOutputSignal]} { $clock_pin connect [$iterm getNet] }
   }
   incr moved
-  puts [format "Leaf clocks: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$buffer getName] \
-    [expr {$distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "Leaf clocks: %s from %s (%.1f um%s) to %s (%.1f um)" [$inst getName] [$buffer getName] \
+    [expr {$distance / double($dbu)}] [expr {$across ? ", across a macro" : ""}] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 puts "Leaf clocks: $moved registers moved to a nearer leaf"
 

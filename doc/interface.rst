@@ -153,6 +153,8 @@ tRRD_S      ACT to ACT, different bank group
 tRRD_L      ACT to ACT, same bank group
 tFAW        at most four ACTs in any tFAW consecutive cycles
 tRFC        REFab to any command
+tRL + 1     Last READ to REFab, so that no read data is due once
+            `dfi_ctrlupd_req` rises
 refresh     REFab only with all banks precharged. Refresh falls due every
             tREFI cycles; at most four refreshes are owed at any time
 =========== =================================================================
@@ -166,7 +168,12 @@ Initialisation and updates. After each core reset the engine raises
 `dfi_init_complete` high; it
 issues no command while `dfi_init_complete` is low. In each refresh window the
 engine raises `dfi_ctrlupd_req` in the cycle after REFab and lowers it when
-tRFC ends; it then issues no command until `dfi_ctrlupd_ack` is low. When the
+tRFC ends; it then issues no command until `dfi_ctrlupd_ack` is low. REFab
+goes out tRL + 1 or more cycles after the last READ, so the request never
+overlaps read data. When the refresh waits for nothing else (no PHY update
+requested or granted, no controller update open, `dfi_init_complete` high),
+REFab is issued in the later of two cycles: tRP after the last PRE or PREab,
+and tRL + 1 after the last READ. When the
 PHY raises `dfi_phyupd_req`, the engine stops issuing commands, waits until
 no read data is outstanding, raises `dfi_phyupd_ack`, holds it while the
 request stays high, and issues commands again once both are low. The PHY must
@@ -407,6 +414,155 @@ has seen `ps_done[b]` low from all four partitions.
 The `cfg_` inputs change only while the partition is idle, on an accepted
 apply, and after a core reset.
 
+ECO revision
+------------
+
+The second stepping adds two ECOs to the base. Everything in this section
+applies to the ECO revision only. The base ships without them, and there
+`ERR` bit 2 and `IRQ_EN` bit 2 are reserved.
+
+Starvation cap (ECO a)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cap works in each partition on its own. Its rules are stated as you see
+them on the partition's DFI command bus, in `clk` cycles. The bound on the
+oldest row's wait that follows from them is derived in the Specification
+(section Starvation cap).
+
+A row is pending from the cycle in which the engine takes its packet on the
+host index stream until its last READ is on the bus. A packet dropped for
+its bag ID is not a row. The oldest pending row
+of a partition is the pending row of its rank that the engine took first.
+Rows of one rank enter the scheduler in the order in which they arrive, so
+this is also the oldest row in the scheduler's window. A row has started
+once its ACT or one of its READs has been on the bus. Where two pending rows
+have the same bank and row, an ACT counts for the older of the two.
+
+Every READ is a row-hit command, since a READ only goes to a bank whose open
+row it reads. The count is kept as follows:
+
+- It is 0 after a core reset.
+- Each READ of a row other than the oldest pending row adds one, up to 16.
+- Each command of the oldest pending row (its PRE, its ACT or any of its
+  READs, the last included) sets it to 0. The oldest pending row is taken as
+  it was before that command.
+- ACT and PRE of other rows, a PRE that closes a bank that no pending row
+  uses, PREab, REFab and cycles without a command leave it unchanged. It
+  also keeps its value while no row is pending.
+
+Let the count after cycle Y be the count once the command of cycle Y has been
+taken into account. When the count after cycle Y - 3 is 16, the command in
+cycle Y is one of these, or there is none:
+
+- a command of the oldest pending row,
+- a READ of a row that has started,
+- a PRE that closes a bank that no pending row uses,
+- PREab or REFab.
+
+So after the READ that makes the count 16, in cycle P, the next two cycles
+can still carry commands of other rows (a READ only in cycle P + 2), and the
+hold starts in cycle P + 3. It lasts up to and including cycle Q + 2, where Q
+is the cycle of the next command of the oldest pending row.
+
+The cases that the hold does not settle in one rule:
+
+============================================ ====================================
+Case                                         Outcome
+============================================ ====================================
+The oldest pending row is blocked by timing  The cycles stay empty, apart from
+(tRP, tRCD, tRAS, tRTP, tRRD, tFAW, tCCD)    READs of started rows and the close
+                                             of an unused bank. Its command goes
+                                             in the first cycle that its timing
+                                             allows, unless a READ of a started
+                                             row is ready in that cycle, which
+                                             goes first
+The oldest pending row must precharge a      The PRE waits until those rows have
+bank whose open row started rows still read  read all their bursts, as in the
+                                             base. They go on reading under the
+                                             hold
+Refresh falls due                            The refresh drain goes first, and
+                                             the oldest pending row waits with
+                                             every row that has not started.
+                                             READs of started rows still count.
+                                             A count of 16 holds after tRFC, and
+                                             the oldest pending row then takes
+                                             the first slot that its timing
+                                             allows
+The READs come from the oldest pending row   They set the count to 0, so a row
+itself                                       that is being read never triggers
+                                             the hold
+No row is pending                            The count keeps its value. If it is
+                                             16, the first row to arrive is the
+                                             oldest pending row, and every later
+                                             row is held until it has issued its
+                                             first command
+============================================ ====================================
+
+The timing rules, the order of READs within a row and the bag and offset
+separation are those of the base.
+
+Non-finite status (ECO b)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`ERR` bit 2 is `NONFINITE`, and `IRQ_EN` bit 2 is its enable. The other bits
+of both registers are unchanged.
+
+========= ========= ====== ================================================
+Register  Bit       Access Meaning
+========= ========= ====== ================================================
+`ERR`     [2]       W1C    `NONFINITE`: a result element was infinity or NaN
+`IRQ_EN`  [2]       RW     Enables `NONFINITE` onto `irq`
+========= ========= ====== ================================================
+
+Set. The bit is set when the engine forms a result beat in which any of the
+eight elements has the exponent field 0xFF, that is, infinity or NaN. This
+covers every result row that returns such an element, including a bag whose
+only non-empty partial already held one. The sum is formed at least 2 `clk`
+cycles before its beat is first offered on `res_data` (`res_valid` high),
+and exactly 2 cycles before when `res_ready` is high and no earlier beat is
+waiting. The bit is set whether or not the host takes the beat.
+
+Latency. Let x be the first cycle in which such a beat is offered. A read of
+`ERR` whose address is taken (`s_axi_arvalid` and `s_axi_arready` high at a
+rising edge of `s_axi_aclk`) at the end of cycle x or later returns
+`NONFINITE` set, unless a clearing write has removed it since. When
+`IRQ_EN` bit 2 is set, `irq` is high from cycle x + 4 at the latest.
+
+Clear. The bit is cleared by a write to `ERR` with bit 2 of `s_axi_wdata` at
+1 and `s_axi_wstrb[0]` at 1. A write with bit 2 at 0, or with byte lane 0 not
+enabled, leaves it as it is. Let H be the cycle at whose end the write is
+taken (`s_axi_awvalid`, `s_axi_awready`, `s_axi_wvalid` and `s_axi_wready`
+high at a rising edge of `s_axi_aclk`). The write takes effect at the end of
+cycle H + 2. The bit stays set if a sum with infinity or NaN was formed in
+cycle H or later, and is cleared if every such sum was formed in cycle H - 2
+or earlier. A sum formed in cycle H - 1 may leave it either way, because it
+can join an earlier event that the AXI side took at the end of cycle H. With
+each beat offered exactly 2 cycles after its sum, a beat first offered in
+cycle H or earlier is cleared by the write, one first offered in cycle H + 2
+or later leaves the bit set, and one first offered in cycle H + 1 may do
+either. Writing 1 to `ERR` bit 2 while it is clear has no effect.
+
+Interrupt. `irq` is a register on `s_axi_aclk` that is high when any `ERR`
+bit is set together with its `IRQ_EN` bit. `NONFINITE` is one more source beside
+`BAG_ID`, `APPLY_REJECT` and `DROPPED`, with no priority among them. `irq`
+follows a change of `ERR` or `IRQ_EN` one `s_axi_aclk` cycle later, and stays
+high while any enabled bit is set.
+
+Resets:
+
+=============== ===============================================================
+Reset           Effect on `NONFINITE`
+=============== ===============================================================
+`s_axi_aresetn` `ERR` bit 2 and `IRQ_EN` bit 2 return to 0 and `irq` goes low.
+                A sum with infinity or NaN formed while the AXI side is in
+                reset is kept in the `clk` domain and sets the bit once the
+                reset has ended.
+`rst_n`         `ERR` and `IRQ_EN` keep their values. An event not yet taken
+                by the AXI side is cleared, so a row that the core reset cuts
+                off may or may not set the bit. A beat offered on `res_data`
+                before `rst_n` is asserted at the pin always sets it.
+=============== ===============================================================
+
 Where requests meet
 -------------------
 
@@ -429,6 +585,11 @@ AXI read and write of one register taken in  The read returns the value before
 the same cycle                               the write
 `ERR` event and its clearing write in one    The bit stays set
 cycle
+`NONFINITE` sum and its clearing write (ECO  The bit stays set if the sum was
+revision)                                    formed in cycle H or later, and
+                                             either outcome is allowed for
+                                             cycle H - 1 (section Non-finite
+                                             status)
 Refresh due while rows are pending           Rows that have issued a READ or
                                              whose ACT opened their row finish;
                                              other rows wait until after REFab

@@ -200,7 +200,13 @@ abstracts tCCD, tRRD and tFAW away (``pick.m`` has them), allows one core reset
 and one PHY update per run, lets the scheduler choose any legal command, and
 does not count refresh time lost during a core reset and its recovery (the
 specification bounds the reset length instead). Neither model has the
-starvation cap.
+starvation cap. The DRAM of ``protocol.m`` does not check a controller update
+against read data in flight, so it passed while the update window could open
+before the last READ's data had arrived. REFab's wait for that data
+(Specification, section Refresh) is left to the testbench. ``pick.m`` has no
+read latency and leaves the wait out too, so there the RTL can issue REFab
+later than the model. The wait can't hold refresh off, because no READ is
+issued once the drain has no started row.
 
 Scenarios for the testbench
 ---------------------------

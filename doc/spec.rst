@@ -228,7 +228,21 @@ Refresh is all-bank and stalls the rank. It starts as soon as it falls due:
 1. No ACT and no READ of a row that has not started is issued.
 2. Started rows finish their READs.
 3. PREab is issued as soon as tRAS and tRTP of every open bank allow.
-4. REFab follows tRP later, and the rank waits tRFC.
+4. REFab follows tRP later, but not before the last READ's data has
+   arrived, and the rank waits tRFC.
+
+The wait in step 4 is what TIMING2.tRL is for once a configuration has been
+applied. The DRAM takes REFab tRP after PREab even while the last READ's data
+is still on its way, but the PHY's controller update opens in the cycle after
+REFab and must not meet read data. ``sched_refresh`` therefore loads a
+counter with tRL on each READ and lets REFab out no earlier than tRL + 1
+cycles after that READ, when its second beat is at the pins. With the
+default timing, PREab and REFab can follow a READ by tRTP + tRP (30 cycles)
+while its data is due 63 and 64 cycles after it, so without the wait the
+update window opened with both beats still to come. The wait adds about 34
+cycles to a refresh stall with the default timing and nothing at the
+DDR5-8400 timing (tRL 24, tRTP 8, tRP 17), where REFab already follows the
+last READ by 25 cycles.
 
 Because the sequence starts at once and started rows always finish, a stream
 of row hits can't hold refresh off. A counter of owed refreshes also forces
@@ -725,20 +739,22 @@ Two ECOs follow netlist freeze for the second stepping. The base ships
 without them. Each adds or moves at most 300 instances per level on the
 routed database, with netlists, floorplans and clock trees frozen. New flops
 join existing clock leaves and scan chains, and each ECO is proved equivalent
-to its changed RTL and signed off again.
+to its changed RTL and signed off again. Their RTL changes are patches in
+``eco/`` that apply to a copy of the base, ECO a first.
 
 ======================== ========================================================
 ECO                      Design
 ======================== ========================================================
-Starvation cap (a)       After 16 consecutive row-hit commands, the oldest
-                         pending READ takes the next slot. A 5-bit row-hit
-                         counter and a forced oldest pick go into the pick
-                         module of ``sched``.
-Sticky NaN or            Set when a cross-rank sum in ``reduce`` gives infinity
-infinity status (b)      or NaN, cleared by writing 1, and driving ``irq`` when
-                         enabled. ``ERR`` bit 2 and ``IRQ_EN`` bit 2 are
-                         reserved for it, and the event is held until the AXI
-                         side takes it.
+Starvation cap (a)       After 16 READs of other rows have passed the oldest
+                         pending row, only that row and rows already started
+                         may issue, until the oldest row has issued its next
+                         command. A 5-bit counter and the oldest-row select go
+                         into ``sched_pick``, and the hold acts on the ready
+                         registers in ``sched_ready``.
+Sticky NaN or            ``ERR.NONFINITE`` (bit 2) is set when a cross-rank sum
+infinity status (b)      in ``reduce`` gives infinity or NaN, cleared by writing
+                         1, and drives ``irq`` when ``IRQ_EN`` bit 2 is set. The
+                         event is held until the AXI side takes it.
 ======================== ========================================================
 
 Both regions, the pick loop in the partition and ``reduce`` and ``axi_regs``
@@ -749,3 +765,142 @@ Space alone does not make room in the pick loop's timing. Before RTL freeze,
 a trial of the starvation cap is made on the base design, and the base's pick
 loop must close with at least the slack that the trial uses. A project script
 is to check this and is not built yet.
+
+The rules that you see at the pins of the ECO revision are in the Interface
+document (section ECO revision).
+
+Starvation cap (ECO a)
+~~~~~~~~~~~~~~~~~~~~~~
+
+This applies to the ECO revision only.
+
+In the base, a row whose bank is held open by a stream of started row hits
+waits until the next refresh closes every bank (Scheduler model checking,
+section What had to be decided). READs are picked oldest first, but a row
+that must precharge its bank is blocked by the PRE lock for as long as
+younger rows keep starting on the open row, and PRE ranks below READ and
+ACT.
+
+Every READ is a row hit, since a READ only goes to a bank whose open row it
+reads. The cap therefore counts READs, and only those of rows other than the
+oldest pending row, which is the oldest valid window entry. A command of the
+oldest row clears the count. ACT and PRE of other rows do not end the run,
+because a stream of hits mixed with other rows' ACTs would otherwise hold the
+oldest row off as before.
+
+``sched_pick`` adds three things:
+
+- ``oldest_row``, the entry that no valid entry is older than, from the
+  registered valid bits and age relation.
+- ``oldest_served``, a register that is set when the previous cycle's grant
+  went to ``oldest_row``.
+- ``hit_count``, 5 bits, cleared by ``oldest_served`` and otherwise counting
+  ``tag_push`` (the READ granted in the previous cycle) up to 16. Its top
+  bit is the cap decision.
+
+While ``hit_count`` is 16, ``cap_hold`` marks every entry but the oldest, and
+``sched_ready`` treats those entries as a refresh drain does: no ACT, no PRE
+and no READ unless the entry has started. The oldest row and the started rows
+go on as before, READs first and oldest first, and the close of an unused
+bank is unchanged. Started rows must be allowed to finish, because the oldest
+row may need to precharge a bank that they still read, and the PRE lock holds
+that PRE until they are done.
+
+The pick loop (ready registers, oldest-first select, grant, kill of the next
+ready bits) gains no logic. The counter takes its inputs from registers, the
+hold enters the ready registers' inputs beside the existing drain term, and
+the only new load on the grant is the 16-input AND-OR into
+``oldest_served``. The price is latency. The hold acts on the commands from
+the third cycle after the 16th READ, so one more READ and ACT or PRE of other
+rows can go in the two cycles between, and it lasts two cycles past the
+oldest row's command.
+
+Refresh keeps its precedence. While a refresh drains, every row that has not
+started waits, the oldest row included, and the count keeps counting READs of
+started rows. If it is full when the rank comes out of tRFC, the hold is
+still in force and the oldest row goes first.
+
+Bound. The cap matters for a PRE of the oldest pending row R, which ranks
+below every READ and ACT and can be held by the PRE lock. R's ACT and READs
+are picked oldest first among their kind and lose at most one cycle to a
+READ of another row. Take R from the cycle in which it becomes the oldest
+pending row, needing PRE, ACT and n READs, with no refresh due, no PHY or
+controller update, tags free and the timing fixed. Let G be the longest gap
+between two READs of other rows while R waits, max(tCCD_L, 6) + 1, where 6
+cycles is the bag and offset separation. The terms add up to the longest wait
+until R's last data arrives:
+
+============================================= ======================= ===== =====
+Term                                          Cycles                  n = 4 n = 8
+============================================= ======================= ===== =====
+READs of other rows before the hold acts (16, 17 G + 2                 121   121
+one more in its latency)
+READs left in rows that started on R's bank's 15 n G                   420   840
+open row, if R must precharge it
+R's PRE: tRAS or tRTP, one cycle lost to a    max(tRAS, tRTP) + 1     35    35
+READ
+R's ACT: tRP, tFAW of ACTs made during tRP,   tRP + tFAW + 1          28    28
+one cycle lost to a READ
+R's READs                                     tRCD + (n - 1) G        38    66
+Data of the last READ                         tRL + 1                 25    25
+Total                                                                 667   1115
+============================================= ======================= ===== =====
+
+The values are for the DDR5-8400 timing (tRCD and tRP 17, tRAS 34, tRTP 8,
+tCCD_L 6, tFAW 10, tRL 24), so G is 7. The oldest pending row's data arrives
+at most 667 cycles (635 ns) after it became the oldest at 128 elements, and
+1,115 cycles (1.06 us) at 256. The second term is the worst case of 15 rows
+started on one open row. Where R's bank is not held open by started rows,
+the bound is 247 cycles (235 ns) at 128 elements. A refresh that falls due
+in the wait adds its stall, tRTP + tRP + tRFC + 4 cycles (339 cycles), once
+for each REFab. The READs of R can't be passed by other rows' READs in its
+bank group, because both wait for the same tCCD_L and R wins as the oldest.
+
+A row that is not yet the oldest waits in addition for the rows ahead of it.
+At most 15 are ahead, and each of them is bounded in the same way once it is
+the oldest, so 16 times the figures above bounds any row's wait, loosely.
+
+Non-finite status (ECO b)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This applies to the ECO revision only.
+
+``reduce`` flags a result beat in which any of the eight FP32 sums has the
+exponent field 0xFF, which is infinity or NaN. The check is made on the adder
+output of the last partial, the beat that goes to ``res_egress``, and its
+result is registered (``result_nonfinite``). A bag with one partial passes
+that partial through the adder (added to -0), so an infinity or NaN that one
+rank formed alone is flagged too. An infinity in a middle partial can't
+become finite again in FP32, so checking the last sum loses no event.
+
+``axi_regs`` takes ``result_nonfinite`` as core event bit 2, beside
+``BAG_ID`` and ``DROPPED``. It is held in ``event_pending`` on ``clk`` until
+``event_taken`` shows that an ``s_axi_aclk`` edge has seen it, then sets
+``ERR`` bit 2, which ``irq`` reads through ``IRQ_EN`` bit 2 like every other
+source. The ECO changes the masks of implemented ``ERR`` and core event bits
+and adds no other logic to ``axi_regs``.
+
+In the base, the reserved bits are present as follows in the routed top
+netlist. Synthesis keeps every register, so the two bit-2 flops stay, and
+their outputs are not known to be constant there:
+
+==================== ==========================================================
+Base register        As built
+==================== ==========================================================
+``err[2]``           A scan flop on an ``s_axi_aclk`` leaf, in a scan chain,
+                     with its D tied low by a tie cell. Its output feeds the
+                     ``irq`` register and ``s_axi_rdata[2]``.
+``irq_enable[2]``    A scan flop on an ``s_axi_aclk`` leaf, in a scan chain.
+                     A write loads 0 and other cycles keep the value, so it
+                     stays 0. Its output feeds ``irq`` and ``s_axi_rdata[2]``.
+``irq``              A register of the OR over all four bits of
+                     ``err & irq_enable``, bit 2 included
+``event_pending[2]`` Absent
+``event_taken[2]``   Absent
+==================== ==========================================================
+
+The interrupt path for bit 2 is therefore complete in the base, and only the
+set, clear and write paths are missing. The ECO adds three flops
+(``result_nonfinite`` in ``reduce``, ``event_pending[2]`` on ``clk`` and
+``event_taken[2]`` on ``s_axi_aclk``) with the exponent check, and
+reconnects the D inputs of ``err[2]`` and ``irq_enable[2]``.

@@ -300,6 +300,7 @@ module sched (
     .dfi_ctrlupd_ack  (dfi_ctrlupd_ack),
     .dfi_phyupd_req   (dfi_phyupd_req),
     .reads_outstanding(reads_outstanding),
+    .read_issued      (tag_push),
     .any_ready        (|{ready_read, ready_act, ready_pre, close_ready}),
     .any_started      (|(valid & started)),
     .any_open         (any_open),

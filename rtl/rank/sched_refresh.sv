@@ -13,6 +13,7 @@ module sched_refresh (
   input  logic        dfi_ctrlupd_ack,
   input  logic        dfi_phyupd_req,
   input  logic        reads_outstanding,
+  input  logic        read_issued,
 
   input  logic        any_ready,
   input  logic        any_started,
@@ -67,6 +68,8 @@ module sched_refresh (
   logic [9:0]  reset_wait;
   logic [9:0]  rp_wait;
   logic [9:0]  rfc_wait;
+  logic [5:0]  read_wait;
+  logic        read_landed;
 
   assign ctrl_busy   = (ctrl_timer != 11'd0) || dfi_ctrlupd_ack;
   assign sequence_ok = dfi_init_complete && !dfi_phyupd_req && (phy == PHY_IDLE) && !ctrl_busy;
@@ -113,7 +116,7 @@ module sched_refresh (
           if (!any_ready && !any_started && all_pre_ok && sequence_ok) begin
             if (any_open) begin
               phase <= FIRE_PREAB;
-            end else if (all_rp_ok) begin
+            end else if (all_rp_ok && read_landed) begin
               phase <= FIRE_REFAB;
             end
           end
@@ -125,7 +128,7 @@ module sched_refresh (
         WAIT_RP: begin
           if (wait_count != 10'd0) begin
             wait_count <= wait_count - 10'd1;
-          end else if (sequence_ok) begin
+          end else if (sequence_ok && read_landed) begin
             phase <= FIRE_REFAB;
           end
         end
@@ -157,6 +160,22 @@ module sched_refresh (
   assign draining   = phase == DRAIN;
   assign block_all  = !((phase == NORMAL) || (phase == DRAIN)) || !dfi_init_complete
                       || dfi_phyupd_req || (phy != PHY_IDLE) || ctrl_busy;
+
+  // Count down the read latency of the last READ, which read_issued marks
+  // in the command register. REFab waits until that READ's second beat is
+  // due at the pins, because the controller-update window opens in the
+  // cycle after REFab and must not meet read data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_wait <= '0;
+    end else if (read_issued) begin
+      read_wait <= t_rl;
+    end else if (read_wait != 6'd0) begin
+      read_wait <= read_wait - 6'd1;
+    end
+  end
+
+  assign read_landed = read_wait <= 6'd2;
 
   // Count refresh intervals from the first REFab after reset, and refreshes owed
   always_ff @(posedge clk) begin

@@ -159,5 +159,100 @@ row says so.
      - Moderate
      - Before RTL freeze a trial of the cap is made, and the base pick loop
        must close with at least the slack that the trial uses.
-     - Not made. The RTL was frozen without the trial, so the pick loop's
-       reserve for the cap is unknown; this stays open.
+     - The trial was made after the freeze on a copy with the cap
+       (``runs/starvation-trial.rst``). The cap puts no gate between the
+       ready registers and the grant, and the routed base must keep 20 ps
+       in the loop: ``make pick-loop-rank`` (``make pick-loop-bad`` fails).
+
+Proposed drain change
+---------------------
+
+The workload misses the throughput goal because the partial-sum drain
+takes lane cycles (Runs, bench-workload). A third attempt proposed taking
+the final sum of each word from stage 5 of the read-add-write loop to the
+top (last-beat capture and word push), with read-back only for words that
+were not captured. Its partition side was probed on the bench with the top
+modelled, not built. A review that worked the cases below through the
+Specification and Interface as edited for the change found D1 to D10. The
+change was not built, and the Specification describes the design without
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The 64-index workload needs a drain slot free about 4 cycles after
+       capture. The top's grants follow offer order, a word in the add loop
+       is not granted again until written back, and a bag's 48 add beats
+       arrive in a tail of 30 to 40 cycles, so slots stay full and words go
+       to read-back.
+     - Serious
+     - None. The top's side must be designed and built before any rate is
+       claimed.
+     - Not covered. Needs the built ``reduce`` and a workload run that logs
+       offer-to-grant times at the ``ps_`` pins.
+   * - D2
+     - The goal held at seed 1 only. Seeds 2 to 4 gave 133.34 to 133.98 GB/s
+       even with a drain of its own read port, limited by index supply.
+     - Serious
+     - None yet. The limit outside the drain is open.
+     - workload at four seeds (``runs/bench-workload.rst``)
+   * - D3
+     - Bags of 24 indices: the probe gave 79.4% against 87.8% with a free
+       drain, so the bound of 24 indices does not follow.
+     - Serious
+     - The Specification states the measured rate at 24 indices and its
+       cause.
+     - small_bags
+   * - D4
+     - A partition without hop registers gets its grant 2 cycles after the
+       offer, before the capture, so a word is lost and its bag ID stays busy.
+     - Serious
+     - None. The Interface would need the offer-to-grant delay and the
+       registers that give it.
+     - Not covered. Needs an assertion at the ``ps_`` pins.
+   * - D5
+     - Read-back has no slot or offer reservation: with both slots full and
+       four offers out, a read-back word is lost or a fifth offer is made.
+     - Serious
+     - None.
+     - Not covered. Needs a run that holds ``ps_ready`` low with four offers
+       outstanding.
+   * - D6
+     - At 8 lanes the two parts of a marked beat reach stage 5 a cycle apart,
+       so half a word could be captured.
+     - Minor
+     - The slot would be chosen at the first part.
+     - Not covered.
+   * - D7
+     - Bags of 8 indices finish before their pull, so almost no word is
+       captured. It costs no rate.
+     - Minor
+     - None.
+     - Not covered.
+   * - D8
+     - 256-element rows book the top's read port for 112 to 128 of 128
+       cycles, and the probe's 1.000 beats a cycle came from today's top.
+     - Minor
+     - None.
+     - Not covered.
+   * - D9
+     - About 3,000 new top cells would use the free area kept in ``reduce``'s
+       region for ECO b.
+     - Minor
+     - None.
+     - Not covered.
+   * - D10
+     - The Interface leaves the grant-to-beat delay, a grant with no offer
+       and a retry behind a failed offer undefined, and ``st_idle`` ignores
+       words held in the drain.
+     - Minor
+     - None.
+     - Not covered.
+

@@ -429,13 +429,18 @@ bound, at 144 indices. The lane cycles that the drain takes cost up to 4/N of
 the rate for bags of N indices spread evenly, 6.25% at the workload's 64
 indices, which is more than the target leaves.
 
-Measured, at commit a9aaffc. The workload run gives 130.45 GB/s between
-refreshes, 2.7% short of the target, and 117.24 GB/s over whole refresh
-intervals. The small_bags run reaches 80% of the module rate with bags of 24
-indices and 29% with bags of 8, so the bound of 24 indices above does not
-hold yet. At full lane load most read-free cycles of the partial-sum memory
-come before a partition reports the bag finished, so neither a longer drain
-wait nor an earlier pull recovers them. The Runs records give the figures.
+Measured. The workload run gives 130.45 GB/s between refreshes, 2.7% short
+of the target, and 117.24 GB/s over whole refresh intervals. At full lane
+load most read-free cycles of the partial-sum memory come before a
+partition reports the bag finished, so neither a longer drain wait nor an
+earlier pull recovers them, and a change that captures each word's final
+sum at stage 5 was probed but not built (Runs, bench-workload). The module
+rate therefore does not hold from 24 indices in this design. Over steady
+windows the small_bags run reaches about 63% of the module rate at 24
+indices, limited by the drain, which keeps bag IDs busy, and about 29% at 8,
+limited by the result buffer's read port (N / 24 of the module rate below
+24 indices). With a drain that takes no lane cycle the rate would hold
+from 24 indices between refreshes.
 
 Resets
 ------

@@ -70,3 +70,59 @@ use the next bag's first-touch cycles, either by reading a finished bag into
 a buffer as soon as it is done locally (8 words of 512 bits a partition) or
 by letting the top send its pull when a bag closes. Either change goes
 through the design review first.
+
+Third attempt: last-beat capture (not built)
+--------------------------------------------
+
+The third attempt removed the drain's reads instead of moving them: the
+final sum of each partial-sum word is formed in stage 5 of the
+read-add-write loop, so the READ that carries a bag's last contribution to
+a burst offset is marked, and its two beats' sums go into the drain's two
+slots and on to the top instead of back to the memory. Words that miss a
+slot are read back as today. The partition side was built in scratch
+copies of the RTL of commit 75cef0f, with the top's acceptance modelled as
+a slot that empties a set number of cycles after capture (the top was not
+changed). Workload run, window as the bench picked it then:
+
+The columns give the cycles after capture at which a slot is free again
+(the offer made when the marked beat issues gives about 3 to 4), in GB/s:
+
+====== ======== ========= ========= ========= ===================
+Seed   Base     Freed at  Freed at  Freed at  Drain with a read
+                4         6         8         port of its own
+====== ======== ========= ========= ========= ===================
+1      130.45   134.15    134.15    133.50    134.15
+2      130.72   133.98                        133.98
+3      130.82   133.95                        133.95
+4      129.63   133.34    133.34    132.76    133.34
+====== ======== ========= ========= ========= ===================
+
+With capture the drain no longer limits the rate, which equals that of a
+drain with its own read port. That ceiling reaches 134.0 GB/s at seed 1
+only. At seeds 2 to 4 the READ slots lost in the window fall where a rank's
+index queue is empty (seed 4, rank 2: empty in 240 of 2,000 cycles, 44 of
+50 lost slots), so the index supply early in the run limits them, not the
+drain. A two-port staging store did not change this (133.41 at seed 4).
+
+The change went to a review that worked it through the Specification and
+Interface as edited for it (findings D1 to D10 in the design review). The
+partition side held in every case worked, but the top's side was never
+built, and two faults would lose a word and stall a bag ID: the grant can
+reach a partition without hop registers before the capture (D4), and
+read-back has no slot or offer reservation (D5). The rate claims rest on
+the modelled top (D1). The change was therefore not taken into the RTL,
+and the goal stays listed in ``signoff/pending`` with the base figure and
+these two limits: the drain's lane cycles, and index supply at the start
+of the measured window.
+
+Small bags. The small_bags figure measured 1,500 cycles from 400 cycles
+after the first result, while the 16 bag IDs were still filling. Over
+longer windows (3,000 to 9,000 cycles after the first packet, one refresh
+a rank) the same RTL gave 62.6% of the module rate at 24 indices and 28.5%
+at 8. At 8 indices the result buffer's read port binds, as the
+Specification derives (N / 24 of the module rate below 24 indices; the
+port was busy in 89% of cycles). At 24 indices the drain binds: each
+partial takes up to 72 cycles at full lane load, so ``reduce`` finishes a
+bag every 71 cycles, bag IDs stay busy and dispatch stalls on them. With a
+drain of its own read port the same window gave 87.8%, the refresh share,
+at 24, 32 and 48 indices.

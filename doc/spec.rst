@@ -404,8 +404,15 @@ Average with refresh       about 123.7 GB/s The peak less the refresh stall
 ========================== ================ ======================================
 
 The target is bound to the rate between two refreshes, which the workload run
-measures over 2,000 steady cycles and reports with the lane count. It leaves
-0.3% of the peak, so in that window the lanes can lose almost no cycle.
+measures over 2,000 cycles in each rank and reports with the lane count. The
+window starts 1,200 cycles after every rank has returned its first read data,
+and it ends at least 200 cycles before a refresh. If a refresh falls inside,
+the window moves to 1,200 cycles after that refresh's tRFC has passed. For
+about 1,000 cycles after a rank starts reading, and again after each refresh,
+the rate stays near one beat a cycle, because the partitions work through the
+bags that queued up during the stall ahead of their drains. A window there
+reads about 2% above the settled rate. The target leaves 0.3% of the peak, so
+in the window the lanes can lose almost no cycle.
 
 Refresh. A REFab stalls the rank for about 327 cycles with a part's tRFC of
 295 ns. Refresh stays all-bank as the requirements ask,
@@ -429,8 +436,9 @@ bound, at 144 indices. The lane cycles that the drain takes cost up to 4/N of
 the rate for bags of N indices spread evenly, 6.25% at the workload's 64
 indices, which is more than the target leaves.
 
-Measured. The workload run gives 130.45 GB/s between refreshes, 2.7% short
-of the target, and 117.24 GB/s over whole refresh intervals. At full lane
+Measured. The workload run gives 127.24 GB/s between refreshes in the
+settled window, 5.0% short of the target (127.24 to 128.10 GB/s at seeds 1
+to 4), and 117.24 GB/s over whole refresh intervals. At full lane
 load most read-free cycles of the partial-sum memory come before a
 partition reports the bag finished, so neither a longer drain wait nor an
 earlier pull recovers them, and a change that captures each word's final
@@ -696,14 +704,20 @@ Run            Case
 ============== ============================================================
 workload       64-index bags of 128-element rows spread over ranks, bank
                groups and banks. Prints ``FIGURE lanes``,
-               ``FIGURE module_gbps`` over 2,000 steady cycles between two
-               refreshes and ``FIGURE module_gbps_avg`` over at least two
-               whole refresh intervals
+               ``FIGURE module_gbps`` over 2,000 settled cycles between two
+               refreshes (see Throughput) and ``FIGURE module_gbps_avg``
+               over at least two whole refresh intervals
 rows256        256-element rows streaming, beats per cycle
 bags16         All 16 bags finished at once
+reducerate     16 finished bags of four partials return 48 cycles apart
 smallbags      8- and 24-index bags, with the rate
 rowlen         ``ROW_LEN`` rejects values outside 4 to 8
 hotrows        Repeated hot rows against refresh
+lonerows       One row at a time at tCCD_L of 15 and 7, each READ in the
+               first cycle that tRCD and tCCD_L allow
+rowlock        A started row in window entry 14 with a row of another
+               address in its bank behind it. No PRE closes a row that has
+               bursts left
 reset_core     Core reset in mid-traffic with rows open and reads in flight,
                and right after a REFab, then an access in the first cycle
 reset_axi      AXI reset in mid-traffic, then an access in the first cycle

@@ -126,3 +126,26 @@ partial takes up to 72 cycles at full lane load, so ``reduce`` finishes a
 bag every 71 cycles, bag IDs stay busy and dispatch stalls on them. With a
 drain of its own read port the same window gave 87.8%, the refresh share,
 at 24, 32 and 48 indices.
+
+Settled window
+--------------
+
+The window that the workload run measures now starts 1,200 cycles after
+every rank has returned its first read data, and after a refresh inside it
+1,200 cycles after tRFC, because for about 1,000 cycles after reading
+starts, and again after each refresh, the partitions work through queued
+bags ahead of their drains at nearly one beat a cycle. The figure falls by
+about 2% (bench of commit 2a6e0d0 with the new window; the average over
+whole refresh intervals does not move):
+
+====== =============== ============== ================
+Seed   Earlier window  Settled window Whole intervals
+====== =============== ============== ================
+1      130.45          127.24         117.24
+2      130.72          127.87         117.40
+3      130.82          128.10         117.45
+4      129.63          127.87         117.05
+====== =============== ============== ================
+
+The probe figures of the third attempt above were taken in the earlier
+window.

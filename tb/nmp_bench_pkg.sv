@@ -39,6 +39,19 @@ package nmp_bench_pkg;
   localparam int PORT_RESET_LATENCY = 4;
   localparam int DFI_RESET_LATENCY = 8;
 
+  // dfi_init_start is held at least this long, and falls within the
+  // release limit once dfi_init_complete is high and the minimum has passed
+  localparam int INIT_START_MINIMUM = 8;
+  localparam int INIT_START_RELEASE = 8;
+
+  // Result buffer cycles a bag of four 128-element partials takes
+  localparam int REDUCE_BAG_CYCLES = 48;
+
+  // For about 1,000 cycles after the engine starts reading, and after each
+  // refresh, the rate runs near one beat a cycle while the partitions work
+  // ahead of the drains. Rates between refreshes are taken only after this.
+  localparam int SETTLE_CYCLES = 1200;
+
   typedef struct packed {
     logic [3:0]  row_bursts;
     logic [5:0]  t_rcd;
@@ -61,6 +74,7 @@ package nmp_bench_pkg;
     logic [15:0] phyupd_interval;
     logic [7:0]  phyupd_withdraw_percent;
     logic        phyupd_after_preab;
+    logic        phyupd_hold;
     logic [7:0]  init_delay;
     logic [15:0] init_extra;
   } phy_policy_t;

@@ -8,6 +8,7 @@ module nmp_dram_rank
   input  logic           clk,
   input  logic           core_reset_n,
   input  logic           checking,
+  input  logic           lone_rows,
   input  engine_config_t timing,
   input  longint unsigned seed,
 
@@ -44,7 +45,8 @@ module nmp_dram_rank
   output int unsigned    refreshes,
   output int             refresh_owed_peak,
   output int unsigned    commands,
-  output int unsigned    starts_checked
+  output int unsigned    starts_checked,
+  output int unsigned    reads_timed
 );
 
   localparam longint NEVER = -64'sd1_000_000;
@@ -108,6 +110,7 @@ module nmp_dram_rank
     logic [7:0] read_mask;
     bit         shared;
     bit         unknown;
+    bit         counted;
   } queued_row_t;
 
   typedef struct {
@@ -118,8 +121,10 @@ module nmp_dram_rank
   } read_record_t;
 
   queued_row_t     queued_rows[$];
+  int unsigned     partly_read[int];
   read_record_t    read_history[$];
   int unsigned     first_reads_checked = 0;
+  int unsigned     timed_count = 0;
 
   // Refresh accounting
   logic            refresh_armed = 1'b0;
@@ -165,6 +170,7 @@ module nmp_dram_rank
     refresh_owed_peak = 0;
     commands = 0;
     starts_checked = 0;
+    reads_timed = 0;
   end
 
   function automatic string label();
@@ -266,6 +272,7 @@ module nmp_dram_rank
         entry.read_mask = '0;
         entry.shared = 1'b0;
         entry.unknown = 1'b0;
+        entry.counted = 1'b0;
         queued_rows.push_back(entry);
       end
     end
@@ -330,6 +337,9 @@ module nmp_dram_rank
     foreach (candidates[index]) begin
       queued_rows[candidates[index]].shared |= candidates.size() > 1;
       queued_rows[candidates[index]].unknown |= !known;
+      if (queued_rows[candidates[index]].counted && (candidates.size() > 1 || !known)) begin
+        count_partly_read(candidates[index], 1'b0);
+      end
     end
     chosen = candidates[0];
     offset = offsets[0];
@@ -361,11 +371,42 @@ module nmp_dram_rank
 
     queued_rows[chosen].read_mask[offset] = 1'b1;
     if (queued_rows[chosen].read_mask == 8'((1 << queued_rows[chosen].bursts) - 1)) begin
+      if (queued_rows[chosen].counted) begin
+        count_partly_read(chosen, 1'b0);
+      end
       queued_rows.delete(chosen);
+    end else if (!queued_rows[chosen].counted && !queued_rows[chosen].shared && !queued_rows[chosen].unknown) begin
+      count_partly_read(chosen, 1'b1);
     end
     read_history.push_front(record);
     if (read_history.size() > 4) begin
       void'(read_history.pop_back());
+    end
+  endfunction
+
+  // With one row at a time in the rank, each READ must come in the first
+  // cycle that tRCD, tCCD_L, tCCD_S and the two-cycle bus allow. A refresh
+  // since the ACT may hold it, so that case is left out.
+  function automatic void check_prompt_read(int group, int bank);
+    longint earliest;
+    longint allowed;
+    if (last_refresh > last_activate[bank] || cycle < change_cycle + 64) begin
+      return;
+    end
+    earliest = last_activate[bank] + longint'(effective(int'(current.t_rcd)));
+    for (int other = 0; other < 8; other++) begin
+      allowed = last_group_read[other] + longint'(effective(int'(other == group ? current.t_ccd_l : current.t_ccd_s)));
+      if (allowed < last_group_read[other] + 2) begin
+        allowed = last_group_read[other] + 2;
+      end
+      if (allowed > earliest) begin
+        earliest = allowed;
+      end
+    end
+    timed_count++;
+    if (cycle != earliest) begin
+      fail($sformatf("%s: READ to bank group %0d bank %0d, which the rules allow from cycle %0d", label(), group,
+                     bank % 4, earliest));
     end
   endfunction
 
@@ -375,6 +416,9 @@ module nmp_dram_rank
     int  latency;
     int  enable_delay;
     bank = 4 * group + bank_in_group;
+    if (lone_rows && bank_open[bank]) begin
+      check_prompt_read(group, bank);
+    end
     if (!bank_open[bank]) begin
       fail($sformatf("%s: READ to bank group %0d bank %0d, which is precharged", label(), group,
                      bank_in_group));
@@ -405,10 +449,44 @@ module nmp_dram_rank
     expect_enable(cycle + enable_delay + 1);
   endfunction
 
-  function automatic void check_precharge_bank(int bank);
+  // A row that has read some of its bursts keeps its bank open until it
+  // has read them all. Rows that share a burst address are left out, since
+  // the READs can't tell them apart. Such rows are counted by bank and row,
+  // so that a PRE needs no search of the queue.
+  function automatic void count_partly_read(int index, bit add);
+    int key;
+    key = queued_rows[index].bank * 65536 + queued_rows[index].row;
+    if (add) begin
+      partly_read[key] = partly_read.exists(key) ? partly_read[key] + 1 : 1;
+    end else begin
+      partly_read[key] = partly_read[key] - 1;
+    end
+    queued_rows[index].counted = add;
+  endfunction
+
+  function automatic void check_row_lock(int bank, string command);
+    int key;
+    key = bank * 65536 + int'(open_row[bank]);
+    if (!partly_read.exists(key) || partly_read[key] == 0) begin
+      return;
+    end
+    foreach (queued_rows[index]) begin
+      if (queued_rows[index].bank == bank && queued_rows[index].row == int'(open_row[bank]) &&
+          queued_rows[index].read_mask != '0 && !queued_rows[index].shared && !queued_rows[index].unknown) begin
+        fail($sformatf("%s: %s closes bank group %0d bank %0d with row %h of bag %0d read in %0d of %0d bursts",
+                       label(), command, bank / 4, bank % 4, open_row[bank], queued_rows[index].bag,
+                       $countones(queued_rows[index].read_mask), queued_rows[index].bursts));
+      end
+    end
+  endfunction
+
+  function automatic void check_precharge_bank(int bank, string command);
     if (bank_open[bank]) begin
       check_gap("tRAS", last_activate[bank], rule(int'(current.t_ras), int'(previous.t_ras), last_activate[bank]));
       check_gap("tRTP", last_read[bank], rule(int'(current.t_rtp), int'(previous.t_rtp), last_read[bank]));
+      if (core_reset_n) begin
+        check_row_lock(bank, command);
+      end
     end
     bank_open[bank] = 1'b0;
     last_precharge[bank] = cycle;
@@ -513,14 +591,14 @@ module nmp_dram_rank
         if (address_p0[13:10] != '0 || address_p1 != '0) begin
           fail($sformatf("%s: PREpb with reserved CA bits set (%h %h)", label(), address_p0, address_p1));
         end
-        check_precharge_bank(4 * group + bank_in_group);
+        check_precharge_bank(4 * group + bank_in_group, "PREpb");
       end
       CODE_PREA: begin
         if (address_p0[13:5] != '0 || address_p1 != '0) begin
           fail($sformatf("%s: PREab with reserved CA bits set (%h %h)", label(), address_p0, address_p1));
         end
         for (int bank = 0; bank < 32; bank++) begin
-          check_precharge_bank(bank);
+          check_precharge_bank(bank, "PREab");
         end
       end
       CODE_REF: begin
@@ -648,6 +726,7 @@ module nmp_dram_rank
       reset_seen = checking;
       commands_since_reset = 0;
       queued_rows.delete();
+      partly_read.delete();
       read_history.delete();
     end
     if (!core_reset_n && cycle == reset_fall + DFI_RESET_LATENCY) begin
@@ -680,6 +759,7 @@ module nmp_dram_rank
     refresh_owed_peak <= owed_peak;
     commands <= command_count;
     starts_checked <= first_reads_checked;
+    reads_timed <= timed_count;
     open_banks <= count_open_banks();
 
     drive_read_data();

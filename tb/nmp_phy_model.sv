@@ -47,6 +47,8 @@ module nmp_phy_model
   int              init_countdown = -1;
   longint          reset_rise = -1;
   logic            start_seen = 1'b0;
+  int              start_length = 0;
+  int              start_answered = 0;
 
   // Controller updates
   logic            request_previous = 1'b0;
@@ -129,6 +131,17 @@ module nmp_phy_model
       if (core_reset_n && start_previous && !init_start && !init_complete) begin
         fail($sformatf("%s: dfi_init_start fell before dfi_init_complete", label()));
       end
+
+      // held for at least 8 cycles, then lowered once complete is seen
+      if (core_reset_n && start_previous && !init_start && start_length < INIT_START_MINIMUM) begin
+        fail($sformatf("%s: dfi_init_start held %0d cycles, fewer than %0d", label(), start_length,
+                       INIT_START_MINIMUM));
+      end
+      if (core_reset_n && init_start && start_answered > INIT_START_RELEASE) begin
+        fail($sformatf("%s: dfi_init_start still high %0d cycles after dfi_init_complete", label(),
+                       start_answered));
+        start_answered = 0;
+      end
       if (core_reset_n && reset_rise >= 0 && !start_seen) begin
         if (init_start) begin
           start_seen = 1'b1;
@@ -144,6 +157,8 @@ module nmp_phy_model
     end else if (reset_rise < 0) begin
       reset_rise = cycle;
     end
+    start_length = init_start && core_reset_n ? start_length + 1 : 0;
+    start_answered = init_start && init_complete && start_length > INIT_START_MINIMUM ? start_answered + 1 : 0;
     start_previous = init_start;
     complete_previous = init_complete;
 
@@ -221,9 +236,10 @@ module nmp_phy_model
     end
     case (phy_state)
       PHY_IDLE: begin
-        if ((policy.phyupd_interval != '0 || policy.phyupd_after_preab) && core_reset_n && checking &&
-            init_complete && !ctrlupd_req && !ctrlupd_ack) begin
-          if ((policy.phyupd_interval != '0 && phy_countdown <= 0) || (policy.phyupd_after_preab && preab)) begin
+        if ((policy.phyupd_interval != '0 || policy.phyupd_after_preab || policy.phyupd_hold) && core_reset_n &&
+            checking && init_complete && !ctrlupd_req && !ctrlupd_ack) begin
+          if ((policy.phyupd_interval != '0 && phy_countdown <= 0) || (policy.phyupd_after_preab && preab) ||
+              policy.phyupd_hold) begin
             phyupd_req <= 1'b1;
             phy_state = PHY_REQUEST;
             phy_since = cycle;
@@ -255,7 +271,7 @@ module nmp_phy_model
             fail($sformatf("%s: dfi_phyupd_ack with %0d read beats outstanding", label(),
                            beats_pending));
           end
-          phy_hold = policy.phyupd_after_preab ? 24 : 1 + random_below(40);
+          phy_hold = policy.phyupd_hold ? 0 : policy.phyupd_after_preab ? 24 : 1 + random_below(40);
           phy_state = PHY_GRANTED;
         end else if (cycle - phy_since > 2000) begin
           fail($sformatf("%s: no dfi_phyupd_ack 2000 cycles after the request", label()));
@@ -269,7 +285,7 @@ module nmp_phy_model
         end
         if (phy_hold > 0) begin
           phy_hold--;
-        end else begin
+        end else if (!policy.phyupd_hold) begin
           phyupd_req <= 1'b0;
           phy_state = PHY_RELEASED;
           phy_since = cycle;

@@ -89,6 +89,7 @@ module tb_nmp;
   logic            apply_write_pending = 1'b0;
   longint          apply_write_start = 0;
   logic            expect_dropped = 1'b0;
+  logic            lone_rows = 1'b0;
 
   // Model outputs
   logic            rank_refresh[4];
@@ -99,6 +100,7 @@ module tb_nmp;
   int              rank_owed_peak[4];
   int unsigned     rank_commands[4];
   int unsigned     rank_starts_checked[4];
+  int unsigned     rank_reads_timed[4];
   logic            phy_update_active[4];
   int unsigned     phy_controller_updates[4];
   int unsigned     phy_phy_updates[4];
@@ -304,6 +306,7 @@ module tb_nmp;
       .clk               (clk),
       .core_reset_n      (rst_n),
       .checking          (checking),
+      .lone_rows         (lone_rows),
       .timing            (active_config),
       .seed              (seed),
       .address_p0        (dfi_address[rank][0]),
@@ -337,7 +340,8 @@ module tb_nmp;
       .refreshes         (rank_refreshes[rank]),
       .refresh_owed_peak (rank_owed_peak[rank]),
       .commands          (rank_commands[rank]),
-      .starts_checked    (rank_starts_checked[rank])
+      .starts_checked    (rank_starts_checked[rank]),
+      .reads_timed       (rank_reads_timed[rank])
     );
 
     nmp_phy_model #(
@@ -601,6 +605,7 @@ module tb_nmp;
       phy_policy[rank].ctrlupd_ack_percent = 8'd0;
       phy_policy[rank].phyupd_interval = 16'd0;
       phy_policy[rank].phyupd_after_preab = 1'b0;
+      phy_policy[rank].phyupd_hold = 1'b0;
     end
     while (phy_update_active[0] || phy_update_active[1] || phy_update_active[2] || phy_update_active[3]) begin
       @(posedge clk);
@@ -682,9 +687,10 @@ module tb_nmp;
       fail($sformatf("%0d result rows outstanding and %0d bags open at the end", rows_outstanding, bags_open));
     end
     for (int rank = 0; rank < 4; rank++) begin
-      note($sformatf("rank %0d: %0d commands, %0d refreshes, at most %0d owed, %0d controller and %0d PHY updates, %0d row starts checked",
+      note($sformatf("rank %0d: %0d commands, %0d refreshes, at most %0d owed, %0d controller and %0d PHY updates, %0d row starts checked, %0d READs timed",
                      rank, rank_commands[rank], rank_refreshes[rank], rank_owed_peak[rank],
-                     phy_controller_updates[rank], phy_phy_updates[rank], rank_starts_checked[rank]));
+                     phy_controller_updates[rank], phy_phy_updates[rank], rank_starts_checked[rank],
+                     rank_reads_timed[rank]));
     end
     note($sformatf("%0d bags closed, %0d result rows compared, %0d cycles", bags_closed, rows_compared, cycle));
     wait_cycles(4);
@@ -874,25 +880,34 @@ module tb_nmp;
     return longint'(delivered_history[rank][last]) - longint'(delivered_history[rank][first]);
   endfunction
 
-  // First window of the given length from earliest that keeps guard cycles
-  // clear of every refresh and its recovery
-  function automatic longint steady_window(int rank, longint earliest, int length, int guard);
+  // First window of the given length from earliest that ends 200 cycles
+  // before a refresh and starts SETTLE_CYCLES after one has ended
+  function automatic longint steady_window(int rank, longint earliest, int length);
     longint start;
+    longint settled;
     bit     moved;
     start = earliest;
     moved = 1'b1;
     while (moved) begin
       moved = 1'b0;
       for (int index = 0; index < refresh_history[rank].size(); index++) begin
-        if (refresh_history[rank][index] + effective(int'(active_config.t_rfc)) + guard > start &&
-            refresh_history[rank][index] < start + length + guard) begin
-          start = refresh_history[rank][index] + effective(int'(active_config.t_rfc)) + guard;
+        settled = refresh_history[rank][index] + effective(int'(active_config.t_rfc)) + SETTLE_CYCLES;
+        if (settled > start && refresh_history[rank][index] < start + length + 200) begin
+          start = settled;
           moved = 1'b1;
         end
       end
     end
     return start;
   endfunction
+
+  // First cycle in which every rank has returned read data
+  task automatic wait_first_reads(output longint first);
+    while (rank_delivered[0] == 0 || rank_delivered[1] == 0 || rank_delivered[2] == 0 || rank_delivered[3] == 0) begin
+      @(posedge clk);
+    end
+    first = cycle;
+  endtask
 
   function automatic real beats_to_gbps(longint beats, longint cycles);
     return real'(beats) * 32.0 / (real'(cycles) * period_ns);
@@ -904,10 +919,10 @@ module tb_nmp;
     longint beats;
     gbps = 0.0;
     for (int rank = 0; rank < 4; rank++) begin
-      start[rank] = steady_window(rank, earliest, 2000, 200);
+      start[rank] = steady_window(rank, earliest, 2000);
       while (cycle < start[rank] + 2000 + 200) begin
         @(posedge clk);
-        start[rank] = steady_window(rank, earliest, 2000, 200);
+        start[rank] = steady_window(rank, earliest, 2000);
       end
       beats = beats_between(rank, start[rank], start[rank] + 2000);
       gbps += beats_to_gbps(beats, 2000);
@@ -948,6 +963,7 @@ module tb_nmp;
     real         gbps;
     real         average;
     longint      steady_start;
+    longint      reads_start;
     longint      first;
     longint      last;
     int          index;
@@ -964,10 +980,8 @@ module tb_nmp;
     host_empty_percent = 5;
     result_ready_percent = 90;
     start_feeding();
-    while (host_packets == 0) begin
-      @(posedge clk);
-    end
-    steady_start = cycle + 600;
+    wait_first_reads(reads_start);
+    steady_start = reads_start + SETTLE_CYCLES;
 
     // rate between refreshes
     report_steady_rate("workload", steady_start, gbps);
@@ -995,17 +1009,16 @@ module tb_nmp;
 
   // 256-element rows streaming (R1)
   task automatic test_stream256();
-    real gbps;
+    real    gbps;
+    longint reads_start;
     cycle_limit = 20_000;
     configure_ddr5(8);
     bag_size_minimum = 32;
     bag_size_maximum = 32;
     result_ready_percent = 95;
     start_feeding();
-    while (host_packets == 0) begin
-      @(posedge clk);
-    end
-    report_steady_rate("stream256", cycle + 600, gbps);
+    wait_first_reads(reads_start);
+    report_steady_rate("stream256", reads_start + SETTLE_CYCLES, gbps);
     note($sformatf("stream256: %0.3f beats a cycle per partition, %0.1f GB/s across the module",
                    gbps * period_ns / 32.0 / 4.0, gbps));
     drain("stream256");
@@ -1015,6 +1028,9 @@ module tb_nmp;
   task automatic test_drain();
     logic [31:0] status;
     longint      start;
+    int unsigned closed;
+    int unsigned compared;
+    longint      row_ends[$];
     cycle_limit = 30_000;
     configure_ddr5(4);
 
@@ -1057,6 +1073,41 @@ module tb_nmp;
     end
     rank_mask = 4'hF;
     drain("drain");
+
+    // sixteen bags with rows in all four ranks, held until every partition
+    // has finished them, then returned at the result buffer's rate
+    result_ready_percent = 100;
+    spread_evenly = 1'b1;
+    result_hold = 1'b1;
+    closed = bags_closed;
+    for (int bag = 0; bag < 16; bag++) begin
+      queue_bag(bag, 8);
+    end
+    while (!host_idle || bags_closed < closed + 16) begin
+      @(posedge clk);
+    end
+    wait_cycles(800);
+    result_hold = 1'b0;
+    start = cycle;
+    compared = rows_compared;
+    while (rows_outstanding != 0) begin
+      @(posedge clk);
+      if (rows_compared != compared) begin
+        row_ends.push_back(cycle);
+        compared = rows_compared;
+      end
+    end
+
+    // the first rows were reduced while the results were held
+    for (int row = 4; row < row_ends.size(); row++) begin
+      if (row_ends[row] - row_ends[row - 1] > longint'(REDUCE_BAG_CYCLES + 2)) begin
+        fail($sformatf("drain: result row %0d of 16 came %0d cycles after the one before, %0d expected",
+                       row, row_ends[row] - row_ends[row - 1], REDUCE_BAG_CYCLES));
+      end
+    end
+    note($sformatf("drain: sixteen bags of four partials returned in %0d cycles, the last twelve in %0d",
+                   row_ends[row_ends.size() - 1] - start, row_ends[row_ends.size() - 1] - row_ends[3]));
+    drain("drain at the reduce rate");
   endtask
 
   // Small bags: the rate at 8 and 24 indices (R2, R3)
@@ -1362,6 +1413,86 @@ module tb_nmp;
     for (int round = 0; round < 2; round++) begin
       conflict_round();
     end
+
+    // lone rows at tCCD_L of 15, the largest, and 7, then a started row in
+    // the window's entry 14
+    probe_lone_rows(15);
+    probe_lone_rows(7);
+    lock_round();
+  endtask
+
+  // One row at a time in each rank, one in each bank group. Every READ must
+  // come in the first cycle that tRCD and tCCD_L allow.
+  task automatic probe_lone_rows(int ccd_l);
+    engine_config_t configuration;
+    int             bag;
+    int unsigned    delivered[4];
+    configuration = ddr5_8400_config(4);
+    configuration.t_ccd_l = 4'(ccd_l);
+    apply(configuration);
+    lone_rows = 1'b1;
+    bag = allocate_bag();
+    for (int group = 0; group < 8; group++) begin
+      for (int rank = 0; rank < 4; rank++) begin
+        delivered[rank] = rank_delivered[rank];
+        u_host.push(make_packet(bag, group == 7 && rank == 3, random_weight(), rank, group, random_below(4),
+                                random_below(16384), random_below(61)));
+      end
+      for (int rank = 0; rank < 4; rank++) begin
+        while (rank_delivered[rank] < delivered[rank] + 8) begin
+          @(posedge clk);
+        end
+      end
+    end
+    lone_rows = 1'b0;
+    drain($sformatf("refresh lone rows at tCCD_L %0d", ccd_l));
+  endtask
+
+  // Fourteen rows of one bank fill window entries 0 to 13, so row A of
+  // another bank takes entry 14 and row B of that bank entry 15. A PHY
+  // update holds the command bus until the window is full, since rows enter
+  // slower than the first one would retire. With tRAS and tRTP short against
+  // tCCD_L, the PRE that B needs would be allowed between the READs of A,
+  // and only A's lock on its open row holds it off.
+  task automatic lock_round();
+    engine_config_t configuration;
+    int             bag;
+    int             group;
+    logic [15:0]    row;
+    configuration = ddr5_8400_config(4);
+    configuration.t_rcd = 6'd6;
+    configuration.t_rp = 6'd6;
+    configuration.t_ras = 7'd10;
+    configuration.t_rtp = 6'd2;
+    configuration.t_ccd_l = 4'd15;
+    apply(configuration);
+
+    // hold the bus and fill the windows
+    for (int rank = 0; rank < 4; rank++) begin
+      phy_policy[rank].phyupd_hold = 1'b1;
+    end
+    while (!(dfi_phyupd_ack[0] && dfi_phyupd_ack[1] && dfi_phyupd_ack[2] && dfi_phyupd_ack[3])) begin
+      @(posedge clk);
+    end
+    bag = allocate_bag();
+    for (int index = 0; index < 16; index++) begin
+      group = index < 14 ? 0 : 1;
+      row = index < 14 ? 16'h0200 + 16'(index) : index == 14 ? 16'h0A00 : 16'h0B00;
+      for (int rank = 0; rank < 4; rank++) begin
+        u_host.push(make_packet(bag, index == 15 && rank == 3, random_weight(), rank, group, 0, row,
+                                random_below(61)));
+      end
+    end
+    while (!host_idle) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+
+    // let the window run
+    for (int rank = 0; rank < 4; rank++) begin
+      phy_policy[rank].phyupd_hold = 1'b0;
+    end
+    drain("refresh row lock in entry 14");
   endtask
 
   // In every bank of every rank, a row and then row 0 while the first is

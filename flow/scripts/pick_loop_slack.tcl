@@ -3,10 +3,13 @@
 # Load a saved stage at the slow corner under the sign-off constraints
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(PICK_STAGE)
-set ::clock_tree_built 1
+set routed [expr {[string index $stage 0] >= 4}]
+set ::clock_tree_built $routed
 load_design $stage.odb $stage.sdc
 read_sdc $::env(PICK_SDC)
-set_propagated_clock [all_clocks]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 if {[info exists ::env(PICK_SPEF)] && $::env(PICK_SPEF) ne ""} {
   read_spef $::env(PICK_SPEF)
 } else {
@@ -18,7 +21,9 @@ if {[info exists ::env(PICK_SPEF)] && $::env(PICK_SPEF) ne ""} {
 if {[info exists ::env(PICK_TIGHTEN)] && $::env(PICK_TIGHTEN) > 0} {
   set period [expr {[get_property [get_clocks clk] period] - $::env(PICK_TIGHTEN)}]
   create_clock -name clk -period $period [get_ports clk]
-  set_propagated_clock [all_clocks]
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+  }
   puts "pick loop: clock cut to $period ps for the bad input"
 }
 

@@ -80,11 +80,19 @@ foreach name [lrange $partial_sums 4 7] y $column_rows {
 # and the gaps then overflowed in global routing and left the router
 # short of horizontal tracks. The rows across each gap are cut, so that
 # no cell, tap or filler stands in it.
+# The strip under the column, between it and the south edge, carries the
+# same wires and is cut too. Each cut reaches 1.5 um past the column on
+# both sides, since the wires crowd in at the mouths.
+set gaps [list [list $core_y0 $column_y]]
 foreach y [lrange $column_rows 0 1] {
-  set gap_x0 [expr {round($west_x * $dbu)}]
-  set gap_x1 [expr {round(($west_x + $sum_width) * $dbu)}]
-  set gap_y0 [expr {round(($y + $sum_height) * $dbu)}]
-  set gap_y1 [expr {round(($y + $sum_height + $column_gap) * $dbu)}]
+  lappend gaps [list [expr {$y + $sum_height}] [expr {$y + $sum_height + $column_gap}]]
+}
+foreach gap $gaps {
+  lassign $gap low high
+  set gap_x0 [expr {round(($west_x - 1.5) * $dbu)}]
+  set gap_x1 [expr {round(($west_x + $sum_width + 1.5) * $dbu)}]
+  set gap_y0 [expr {round($low * $dbu)}]
+  set gap_y1 [expr {round($high * $dbu)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < $gap_y0 || [$box yMax] > $gap_y1 || [$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} {

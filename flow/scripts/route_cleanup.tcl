@@ -23,7 +23,12 @@ proc marker_nets {report} {
 set block [ord::get_db_block]
 set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
 lassign [marker_nets $route_report] markers nets
-for {set pass 1} {$markers > 0 && $pass <= 3} {incr pass} {
+# A few markers only: more point at the placement, and taking that many
+# nets off made them worse. A pass that does not lower the count ends it.
+if {$markers > 20} {
+  puts "route cleanup: $markers markers, too many to reroute by net"
+}
+for {set pass 1} {$markers > 0 && $markers <= 20 && $pass <= 2} {incr pass} {
   puts "route cleanup: pass $pass on $markers markers, rerouting [llength $nets] nets"
   foreach name $nets {
     set net [$block findNet $name]
@@ -32,6 +37,10 @@ for {set pass 1} {$markers > 0 && $pass <= 3} {incr pass} {
     }
   }
   detailed_route {*}$::all_args
+  set before $markers
   lassign [marker_nets $route_report] markers nets
+  if {$markers >= $before} {
+    break
+  }
 }
 puts "route cleanup: $markers markers left"

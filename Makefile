@@ -70,7 +70,8 @@ signoff:
 	bash scripts/signoff.sh
 
 # The bench on the 8-lane build
-# The sign-off command builds the bench at the default 16 lanes only.
+# The sign-off command builds the bench at the default 16 lanes only. The
+# three runs go side by side.
 LANES8_DIR := build/bench_lanes8
 LANES8_RUNS := workload stream256 small_bags
 .PHONY: bench-lanes8
@@ -81,8 +82,10 @@ bench-lanes8:
 	  $$(python3 -c 'import json; d = json.load(open("designs/nmp_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
 	  > $(LANES8_DIR)/build.log 2>&1 || (tail -20 $(LANES8_DIR)/build.log; exit 1)
 	for run in $(LANES8_RUNS); do \
+	  $(LANES8_DIR)/Vtb_nmp +test=$$run +period_ns=0.952 > $(LANES8_DIR)/$$run.log 2>&1 & \
+	done; wait
+	for run in $(LANES8_RUNS); do \
 	  echo "bench-lanes8: $$run"; \
-	  $(LANES8_DIR)/Vtb_nmp +test=$$run +period_ns=0.952 > $(LANES8_DIR)/$$run.log 2>&1; \
 	  grep -E "FIGURE" $(LANES8_DIR)/$$run.log; \
 	  if grep -q "BENCH FAIL" $(LANES8_DIR)/$$run.log || ! grep -q "^BENCH PASS" $(LANES8_DIR)/$$run.log; then \
 	    tail -5 $(LANES8_DIR)/$$run.log; exit 1; \
@@ -103,3 +106,55 @@ m4-pads-top:
 
 m4-pads-bad:
 	! $(KLAYOUT_PYTHON) scripts/m4_pads.py $(M4_PADS_GDS) $(M4_PADS_LEFS) --inject 350 220.01
+
+# Setup slack of the scheduler's pick loop on the routed partition
+# The starvation cap of ECO a goes into this loop. Its trial on the base
+# (runs/starvation-trial.rst) added no gate between the ready registers
+# and the grant, only loads on the grant and valid nets, so the routed
+# base must keep 20 ps in the loop. The bad input cuts the clock by
+# 100 ps and must fail.
+PICK_BAR := 20
+PICK_RUN = $(nmp_rank_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/pick_loop_slack.tcl CORNERS=WC PICK_STAGE=6_final \
+  PICK_SDC=$(CURDIR)/constraints/nmp_rank/func.sdc PICK_SPEF=$(CURDIR)/build/nmp_rank/parasitics/SS.spef PICK_BAR=$(PICK_BAR)
+.PHONY: pick-loop-rank pick-loop-bad
+pick-loop-rank: build/nmp_rank/parasitics/SS.spef
+	$(PICK_RUN) RUN_LOG_NAME_STEM=pick_loop
+
+pick-loop-bad: build/nmp_rank/parasitics/SS.spef
+	! $(PICK_RUN) RUN_LOG_NAME_STEM=pick_loop_bad PICK_TIGHTEN=100
+
+# ECO revisions
+# The frozen sources build the base. Each ECO's RTL and bench changes are
+# patches in eco/, applied to a copy of the sources under build/. ECO b
+# applies on top of ECO a, since the second stepping holds both.
+ECO_a_PATCHES := eco/eco_a_rtl.patch eco/eco_a_bench.patch
+ECO_b_PATCHES := $(ECO_a_PATCHES) eco/eco_b_rtl.patch eco/eco_b_bench.patch
+ECO_BENCH_JOBS ?= 4
+.PHONY: eco-sources-a eco-sources-b eco-bench-a eco-bench-b
+eco-sources-%:
+	rm -rf build/eco_$*/src
+	mkdir -p build/eco_$*/src
+	cp -r rtl model tb designs build/eco_$*/src/
+	for patch in $(ECO_$*_PATCHES); do \
+	  echo "eco-sources-$*: $$patch"; \
+	  patch -p1 -s -d build/eco_$*/src < $$patch || exit 1; \
+	done
+
+# Every run of the patched bench on the patched RTL
+eco-bench-%: eco-sources-%
+	cd build/eco_$*/src && verilator --binary --timing -j $(ECO_BENCH_JOBS) -Wno-fatal --top-module tb_nmp -Mdir ../bench \
+	  tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $$(python3 -c 'import json; d = json.load(open("designs/nmp_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	  > ../bench.log 2>&1 || (tail -20 ../bench.log; exit 1)
+	python3 -c 'import json; [print(line) for line in json.load(open("build/eco_$*/src/designs/nmp_top.json"))["bench"]["plusargs"]]' \
+	  | awk '{ print NR, $$0 }' > build/eco_$*/runs.txt
+	while read -r index args; do \
+	  echo "build/eco_$*/bench/Vtb_nmp $$args +period_ns=0.952 > build/eco_$*/run_$$index.log 2>&1"; \
+	done < build/eco_$*/runs.txt | xargs -P $(ECO_BENCH_JOBS) -I{} sh -c '{}'
+	status=0; while read -r index args; do \
+	  if grep -q "^BENCH PASS" build/eco_$*/run_$$index.log && ! grep -q "BENCH FAIL" build/eco_$*/run_$$index.log; then \
+	    echo "eco-bench-$*: pass $$args"; \
+	  else \
+	    echo "eco-bench-$*: FAIL $$args"; tail -3 build/eco_$*/run_$$index.log; status=1; \
+	  fi; \
+	done < build/eco_$*/runs.txt; exit $$status

@@ -46,7 +46,7 @@ judge nmp_rank
 build gds-top build/nmp_top/6_final.def build/nmp_top/parasitics/SS.spef
 judge nmp_top
 for check in scan-shift-rank scan-shift-top four-state-rank four-state-top timing-flat \
-  vt-share-rank vt-share-top clock-figures-rank clock-figures-top m4-pads-top; do
+  vt-share-rank vt-share-top clock-figures-rank clock-figures-top m4-pads-top pick-loop-rank; do
   own "$check"
 done
 

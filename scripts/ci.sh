@@ -30,35 +30,66 @@ step() {
 # Sign-off verdicts: PARTIAL or OPEN pass here, FAIL and ERROR do not
 signoff_step() {
   local name=$1
-  shift
-  step "$name" taskset -c 0-7 signoff run "$@" --out "build/signoff/$name"
+  local cpus=$2
+  shift 2
+  step "$name" taskset -c "$cpus" signoff run "$@" --out "build/signoff/$name"
 }
 
-# Mutants on cores of their own, beside the rest
-# They take the longest of the function checks, so they run in the
-# background while the layout steps use the first eight cores.
-mkdir -p build/signoff
-(
-  taskset -c 8-14 signoff run signoff/nmp_top.toml --only mutants -j 7 --out build/signoff/top_mutants \
-    > build/ci/top_mutants.log 2>&1
-  echo $? > build/ci/top_mutants.status
-) &
-mutants_pid=$!
-echo "ci: top_mutants: started in the background"
+# Steps in a group of their own, on their own cores, beside the layout
+# Each group runs its steps in order and writes a status a step; the
+# results are collected at the end.
+group() {
+  local name=$1
+  shift
+  (
+    "$@" > "build/ci/group_$name.out" 2>&1
+  ) &
+  group_pids="$group_pids $!"
+  echo "ci: group $name: started in the background"
+}
 
-# Sources: lock, design, bench and coverage at each level
+collect() {
+  local name
+  for name in "$@"; do
+    sed 's/^/  /' "build/ci/group_$name.out"
+    passed=$((passed + $(grep -c "^ci: .*: pass" "build/ci/group_$name.out")))
+    local group_failed
+    group_failed=$(grep "^ci: .*: FAIL" "build/ci/group_$name.out" | sed 's/^ci: \([^:]*\):.*/\1/')
+    for item in $group_failed; do
+      failed=$((failed + 1))
+      failed_names="$failed_names $item"
+    done
+  done
+}
+
+# The mutant check takes the longest of the function checks
+mutants_group() {
+  signoff_step top_mutants 8-11 signoff/nmp_top.toml --only mutants -j 4
+}
+
+# Lock, design, bench and coverage at each level, then the 8-lane bench
+function_group() {
+  signoff_step rank_function 12-14 signoff/nmp_rank.toml --only lock,design,bench,coverage -j 3
+  signoff_step top_function 12-14 signoff/nmp_top.toml --only lock,design,bench,coverage -j 3
+  step bench_lanes8 taskset -c 12-14 make bench-lanes8
+}
+
+mkdir -p build/signoff
+group_pids=""
+group mutants mutants_group
+group function function_group
+
+# Sources
 step lock signoff lock
-signoff_step rank_function signoff/nmp_rank.toml --only lock,design,bench,coverage -j 8
-signoff_step top_function signoff/nmp_top.toml --only lock,design,bench,coverage -j 8
-step bench_lanes8 make bench-lanes8
 step four_state make four-state-rank four-state-top four-state-bad
 
 # Partition at full size through detailed routing
+export THREADS=8 CPUS=0-7
 step rank_flow make route-rank
 step rank_timing make timing-rank STAGE=5_route
 step rank_results python3 flow/check_results.py nmp_rank
 step rank_placed make image-rank STAGE=3_place
-signoff_step rank_early signoff/nmp_rank.toml --early build/nmp_rank/3_place.def
+signoff_step rank_early 0-7 signoff/nmp_rank.toml --early build/nmp_rank/3_place.def -j 8
 step rank_floorplan make check-floorplan-rank
 step rank_equivalence make equivalence-rank
 
@@ -68,22 +99,13 @@ step top_flow make route-top
 step top_timing make timing-top STAGE=5_route
 step top_results python3 flow/check_results.py nmp_top
 step top_placed make image-top STAGE=3_place
-signoff_step top_early signoff/nmp_top.toml --early build/nmp_top/3_place.def
+signoff_step top_early 0-7 signoff/nmp_top.toml --early build/nmp_top/3_place.def -j 8
 step top_floorplan make check-floorplan-top
 step top_equivalence make equivalence-top
 
-# Collect the mutants
-wait "$mutants_pid"
-if [ "$(cat build/ci/top_mutants.status 2>/dev/null)" = 0 ]; then
-  passed=$((passed + 1))
-  echo "ci: top_mutants: pass"
-else
-  failed=$((failed + 1))
-  failed_names="$failed_names top_mutants"
-  echo "ci: top_mutants: FAIL; last lines of build/ci/top_mutants.log:"
-  tail -25 build/ci/top_mutants.log | sed 's/^/    /'
-fi
-grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)" build/ci/top_mutants.log | sed 's/^/    /' | tail -40
+# Collect the groups
+wait $group_pids
+collect function mutants
 
 echo "ci: failed:${failed_names:- none}"
 echo "$passed passed, $failed failed"

@@ -71,7 +71,7 @@
       "+test=drain",
       "+test=small_bags",
       "+test=registers",
-      "+test=refresh",
+      "+test=refresh,refresh_trl",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",

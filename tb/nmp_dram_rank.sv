@@ -38,7 +38,10 @@ module nmp_dram_rank
   input  logic [255:0]   idx_data,
 
   input  logic           inject_beat,
+  input  logic           exact_refresh,
   output logic           refresh_issued,
+  output int unsigned    read_decided,
+  output int unsigned    precharge_decided,
   output int unsigned    beats_pending,
   output int unsigned    beats_delivered,
   output int unsigned    open_banks,
@@ -75,6 +78,13 @@ module nmp_dram_rank
   longint          activate_history[4];
   int              activate_slot = 0;
   longint          last_refresh = NEVER;
+
+  // Last READ on the bus and the cycle its second beat is due
+  longint          last_read_any = NEVER;
+  longint          read_landing = NEVER;
+  logic [4:0]      last_code = 5'b00000;
+  int unsigned     read_decided_count = 0;
+  int unsigned     precharge_decided_count = 0;
 
   // Configuration changes
   engine_config_t  current = '0;
@@ -163,6 +173,8 @@ module nmp_dram_rank
     rddata_valid_w2 = 1'b0;
     rddata_valid_w3 = 1'b0;
     refresh_issued = 1'b0;
+    read_decided = 0;
+    precharge_decided = 0;
     beats_pending = 0;
     beats_delivered = 0;
     open_banks = 0;
@@ -443,6 +455,8 @@ module nmp_dram_rank
     // return both beats after the read latency
     latency = effective(int'(current.t_rl));
     enable_delay = effective(int'(current.t_rden));
+    last_read_any = cycle;
+    read_landing = cycle + latency + 1;
     schedule_beat(cycle + latency, beat_data(group, bank_in_group, int'(open_row[bank]), burst, 0));
     schedule_beat(cycle + latency + 1, beat_data(group, bank_in_group, int'(open_row[bank]), burst, 1));
     expect_enable(cycle + enable_delay);
@@ -490,6 +504,39 @@ module nmp_dram_rank
     end
     bank_open[bank] = 1'b0;
     last_precharge[bank] = cycle;
+  endfunction
+
+  // REFab waits until the last READ's second beat is due, tRL + 1 cycles
+  // after that READ. Where nothing else holds refresh back (exact_refresh)
+  // and PREab went just before, REFab comes exactly at the later of that
+  // cycle and tRP after the PREab.
+  function automatic void check_refresh_after_read();
+    longint precharged;
+    longint earliest;
+    if (cycle < read_landing) begin
+      fail($sformatf("%s: REFab %0d cycles after the READ in cycle %0d, tRL + 1 is %0d", label(),
+                     cycle - last_read_any, last_read_any, read_landing - last_read_any));
+    end
+    if (!exact_refresh || last_code != CODE_PREA) begin
+      return;
+    end
+    precharged = NEVER;
+    for (int bank = 0; bank < 32; bank++) begin
+      if (last_precharge[bank] > precharged) begin
+        precharged = last_precharge[bank];
+      end
+    end
+    precharged += longint'(effective(int'(current.t_rp)));
+    earliest = read_landing > precharged ? read_landing : precharged;
+    if (cycle != earliest) begin
+      fail($sformatf("%s: REFab in cycle %0d, expected in cycle %0d (tRP after PREab %0d, tRL + 1 after the last READ %0d)",
+                     label(), cycle, earliest, precharged, read_landing));
+    end
+    if (read_landing > precharged) begin
+      read_decided_count++;
+    end else begin
+      precharge_decided_count++;
+    end
   endfunction
 
   // Refresh, all banks
@@ -605,6 +652,7 @@ module nmp_dram_rank
         if (address_p0[13:5] != '0 || address_p1 != '0) begin
           fail($sformatf("%s: REFab with reserved CA bits set (%h %h)", label(), address_p0, address_p1));
         end
+        check_refresh_after_read();
         do_refresh();
         refresh_now = 1'b1;
       end
@@ -612,6 +660,7 @@ module nmp_dram_rank
         fail($sformatf("%s: unknown command code %b", label(), code));
       end
     endcase
+    last_code = code;
   endfunction
 
   // Count refreshes owed since the first REFab after a reset
@@ -753,6 +802,8 @@ module nmp_dram_rank
 
     // publish what this edge saw
     refresh_issued <= refresh_now;
+    read_decided <= read_decided_count;
+    precharge_decided <= precharge_decided_count;
     beats_pending <= pending;
     beats_delivered <= delivered_count;
     refreshes <= refresh_count;

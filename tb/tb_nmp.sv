@@ -81,6 +81,7 @@ module tb_nmp;
   logic [3:0]      scoreboard_bursts = 4'd4;
   phy_policy_t     phy_policy[4];
   logic            inject_beat[4];
+  logic            exact_refresh = 1'b0;
   int unsigned     host_valid_percent = 100;
   int unsigned     host_empty_percent = 0;
   int unsigned     result_ready_percent = 100;
@@ -93,6 +94,8 @@ module tb_nmp;
 
   // Model outputs
   logic            rank_refresh[4];
+  int unsigned     rank_read_decided[4];
+  int unsigned     rank_precharge_decided[4];
   int unsigned     rank_pending[4];
   int unsigned     rank_delivered[4];
   int unsigned     rank_open_banks[4];
@@ -333,7 +336,10 @@ module tb_nmp;
       .idx_ready         (idx_ready),
       .idx_data          (idx_data),
       .inject_beat       (inject_beat[rank]),
+      .exact_refresh     (exact_refresh),
       .refresh_issued    (rank_refresh[rank]),
+      .read_decided      (rank_read_decided[rank]),
+      .precharge_decided (rank_precharge_decided[rank]),
       .beats_pending     (rank_pending[rank]),
       .beats_delivered   (rank_delivered[rank]),
       .open_banks        (rank_open_banks[rank]),
@@ -1537,6 +1543,70 @@ module tb_nmp;
     drain("refresh conflicting rows");
   endtask
 
+  // REFab against the last READ, timed exactly with tRL + 1 deciding and
+  // then tRP deciding
+  task automatic test_refresh_trl();
+    engine_config_t configuration;
+    int unsigned    refreshes_before[4];
+    int unsigned    read_bound_before[4];
+    int unsigned    precharge_bound_before[4];
+    int unsigned    read_bound;
+    int unsigned    precharge_bound;
+    cycle_limit = cycle + 20_000;
+    default_traffic();
+    wait_no_phy_update();
+
+    for (int phase = 0; phase < 2; phase++) begin
+      // Phase 0 lets PREab and REFab follow a READ by 10 cycles, against 25
+      // for its data. Phase 1 puts REFab 38 cycles or more after it.
+      configuration = ddr5_8400_config(4);
+      configuration.t_refi = 13'd300;
+      configuration.t_rfc = 10'd60;
+      if (phase == 0) begin
+        configuration.t_rtp = 6'd4;
+        configuration.t_rp = 6'd6;
+      end else begin
+        configuration.t_rp = 6'd30;
+      end
+      exact_refresh = 1'b0;
+      apply(configuration);
+
+      // time REFabs exactly from each rank's first one after the apply
+      for (int rank = 0; rank < 4; rank++) begin
+        refreshes_before[rank] = rank_refreshes[rank];
+      end
+      for (int rank = 0; rank < 4; rank++) begin
+        while (rank_refreshes[rank] == refreshes_before[rank]) begin
+          @(posedge clk);
+        end
+      end
+      exact_refresh = 1'b1;
+      for (int rank = 0; rank < 4; rank++) begin
+        read_bound_before[rank] = rank_read_decided[rank];
+        precharge_bound_before[rank] = rank_precharge_decided[rank];
+      end
+      for (int bag = 0; bag < 32; bag++) begin
+        queue_bag(allocate_bag(), 16);
+      end
+      drain($sformatf("refresh_trl phase %0d", phase));
+
+      // count the REFabs that each bound placed
+      for (int rank = 0; rank < 4; rank++) begin
+        read_bound = rank_read_decided[rank] - read_bound_before[rank];
+        precharge_bound = rank_precharge_decided[rank] - precharge_bound_before[rank];
+        note($sformatf("refresh_trl phase %0d: rank %0d timed %0d REFabs at tRL + 1 after the READ and %0d at tRP after PREab",
+                       phase, rank, read_bound, precharge_bound));
+        if (phase == 0 && read_bound < 3) begin
+          fail($sformatf("rank %0d: %0d REFabs timed at tRL + 1 after the last READ, 3 needed", rank, read_bound));
+        end
+        if (phase == 1 && precharge_bound < 3) begin
+          fail($sformatf("rank %0d: %0d REFabs timed at tRP after PREab, 3 needed", rank, precharge_bound));
+        end
+      end
+    end
+    exact_refresh = 1'b0;
+  endtask
+
   // Core reset in mid-traffic, after REFab and at random lengths (R6)
   task automatic test_core_reset();
     engine_config_t configuration;
@@ -2068,17 +2138,38 @@ module tb_nmp;
   endfunction
 
   // Run selection
+  // A run may list several tests, comma-separated, to run in turn after one
+  // start, because sign-off takes twelve runs at most.
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string test_list;
+    string tests[$];
+    int    first;
+    test_list = test_name;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
+    first = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        tests.push_back(test_list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
     random_state = seed_state(seed, 64'd600);
     for (int rank = 0; rank < 4; rank++) begin
       phy_policy[rank] = '0;
       inject_beat[rank] = 1'b0;
     end
     default_traffic();
-    note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
+    note($sformatf("test %s, seed %0d, clock %0.3f ns", test_list, seed, period_ns));
     start_run();
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      run_test();
+    end
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "stream256": test_stream256();
@@ -2091,9 +2182,9 @@ module tb_nmp;
       "reset_sweep": test_reset_sweep();
       "events": test_events();
       "mixed": test_mixed();
+      "refresh_trl": test_refresh_trl();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule

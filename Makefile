@@ -131,7 +131,7 @@ ECO_a_PATCHES := eco/eco_a_rtl.patch eco/eco_a_bench.patch
 ECO_b_PATCHES := $(ECO_a_PATCHES) eco/eco_b_rtl.patch eco/eco_b_bench.patch
 ECO_BENCH_JOBS ?= 4
 .PHONY: eco-sources-a eco-sources-b eco-bench-a eco-bench-b
-eco-sources-%:
+eco-sources-a eco-sources-b: eco-sources-%:
 	rm -rf build/eco_$*/src
 	mkdir -p build/eco_$*/src
 	cp -r rtl model tb designs build/eco_$*/src/
@@ -141,7 +141,7 @@ eco-sources-%:
 	done
 
 # Every run of the patched bench on the patched RTL
-eco-bench-%: eco-sources-%
+eco-bench-a eco-bench-b: eco-bench-%: eco-sources-%
 	cd build/eco_$*/src && verilator --binary --timing -j $(ECO_BENCH_JOBS) -Wno-fatal --top-module tb_nmp -Mdir ../bench \
 	  tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  $$(python3 -c 'import json; d = json.load(open("designs/nmp_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \

@@ -29,6 +29,16 @@ rank, after the freeze         a5dfd62  routed    +11.7    0        -0.7     non
 rank, whole run after freeze   fcdef13  sign-off  +20.3    0        +2.5     n/a        0          65.2%, 59,990
 top, after the freeze          fcdef13  routed    +26.6    0        +5.8     none       0          67.5%, 57,027
 top, whole run after freeze    19768ec  sign-off  +31.9    0        +1.0     n/a        0          67.5%, 57,027
+rank, legal SRAM pads          64c2c9f  routed    n/a      n/a      n/a      1,082      4          n/a
+rank, gaps cut, cells padded   64c2c9f  routed    +15.7    0        +8.4     774        0          64.7%, 59,922
+rank, leaf moves               a2f6da1  routed    +7.7     0        +13.4    n/a        0          64.7%
+rank, tRL change               2a6e0d0  routed    n/a      n/a      n/a      1,781      207        n/a
+rank, strip and mouths cut     6ac7625  routed    +11.1    0        +14.0    39         0          64.7%, 60,308
+top, on those views            6ac7625  routed    +28.5    0        +4.5     none       0          67.3%, 53,222
+rank, whole run                f733096  sign-off  +19.4    0        +12.5    n/a        0          64.7%, 60,308
+top, whole run                 dbe6673  sign-off  +36.4      0        +10.0       n/a        0          67.3%, 53,222
+cap trial, placed              2a6e0d0  placed    +120.2   n/a      n/a      n/a        n/a        46,991 synth.
+bench workload, settled        6a84e0a  RTL       n/a      n/a      n/a      n/a        n/a        n/a
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -51,6 +61,17 @@ Records:
 - `second-pass.rst`: the whole runs of both levels on the layouts after
   the freeze, and the own checks on them.
 
-`nmp_rank_route.png` and `nmp_top_route.png` are the final partition (as
-built at commit a5dfd62) and top (built at commit fcdef13), drawn by `make image-rank STAGE=6_final` and
+- `closure.rst`: the SRAM supply pads, the router markers at the west
+  partial-sum column, a register across a macro from its clock leaf, and
+  the flow's timing against sign-off, with the whole runs after the tRL
+  change.
+- `starvation-trial.rst`: the trial of ECO a's cap on the base, and the
+  pick loop's bar.
+
+The cap trial's slack is the pick loop's alone (paths from the ready
+registers), with ideal clocks. The settled-window workload gave 127.24 GB/s
+(``bench-workload.rst``).
+
+`nmp_rank_route.png` and `nmp_top_route.png` are the final partition and
+top (both built at commit 6ac7625), drawn by `make image-rank STAGE=6_final` and
 `make image-top STAGE=6_final`.

@@ -64,14 +64,14 @@ collect() {
 
 # The mutant check takes the longest of the function checks
 mutants_group() {
-  signoff_step top_mutants 8-11 signoff/nmp_top.toml --only mutants -j 4
+  signoff_step top_mutants 0-14 signoff/nmp_top.toml --only mutants -j 7
 }
 
 # Lock, design, bench and coverage at each level, then the 8-lane bench
 function_group() {
-  signoff_step rank_function 12-14 signoff/nmp_rank.toml --only lock,design,bench,coverage -j 3
-  signoff_step top_function 12-14 signoff/nmp_top.toml --only lock,design,bench,coverage -j 3
-  step bench_lanes8 taskset -c 12-14 make bench-lanes8
+  signoff_step rank_function 0-14 signoff/nmp_rank.toml --only lock,design,bench,coverage -j 8
+  signoff_step top_function 0-14 signoff/nmp_top.toml --only lock,design,bench,coverage -j 8
+  step bench_lanes8 make bench-lanes8
 }
 
 mkdir -p build/signoff

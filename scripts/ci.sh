@@ -67,17 +67,23 @@ mutants_group() {
   signoff_step top_mutants 0-14 signoff/nmp_top.toml --only mutants -j 7
 }
 
-# Lock, design, bench and coverage at each level, then the 8-lane bench
-function_group() {
+# Lock, design, bench and coverage at each level, and the 8-lane bench
+# Each level's checks start with a single-threaded bench build of about
+# ten minutes, so the levels run side by side.
+rank_function_group() {
   signoff_step rank_function 0-14 signoff/nmp_rank.toml --only lock,design,bench,coverage -j 8
-  signoff_step top_function 0-14 signoff/nmp_top.toml --only lock,design,bench,coverage -j 8
   step bench_lanes8 make bench-lanes8
+}
+
+top_function_group() {
+  signoff_step top_function 0-14 signoff/nmp_top.toml --only lock,design,bench,coverage -j 8
 }
 
 mkdir -p build/signoff
 group_pids=""
 group mutants mutants_group
-group function function_group
+group rank_function rank_function_group
+group top_function top_function_group
 
 # Sources
 step lock signoff lock
@@ -105,7 +111,7 @@ step top_equivalence make equivalence-top
 
 # Collect the groups
 wait $group_pids
-collect function mutants
+collect rank_function top_function mutants
 
 echo "ci: failed:${failed_names:- none}"
 echo "$passed passed, $failed failed"

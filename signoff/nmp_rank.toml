@@ -75,3 +75,10 @@ reason = "The refresh sequencer has 7 phases in 3 bits and the PHY handshake 3 s
 module = "sched_refresh"
 text = ["if ({4'd0, t_rl} > reset_wait)"]
 reason = "The post-reset wait is loaded once, as the partition leaves reset, when the top's shadow holds its defaults (tRL 63 below tRFC 431)."
+
+# The partition alone, for what the top's pins can't show: the drain's
+# wait under load and st_idle while a beat is in the lanes
+[[extra_bench]]
+top = "tb_rank"
+files = ["tb/nmp_bench_pkg.sv", "tb/nmp_dram_rank.sv", "tb/nmp_phy_model.sv", "tb/rank/tb_rank.sv"]
+plusargs = ["+test=drain_wait", "+test=late_beat"]

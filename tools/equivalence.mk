@@ -12,8 +12,8 @@ EQ_CELL_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE, \
   $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)) \
   $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 
-# Read a field of a level's design file
-eq_field = $(shell python3 -c 'import json; design = json.load(open("designs/$(1).json")); print($(2))')
+# Read a field of a design file
+eq_field = $(shell python3 -c 'import json; design = json.load(open("$(1)")); print($(2))')
 
 # Quote a list for the job file
 eq_list = [$(subst $() ,$(,) ,$(foreach item,$(1),'$(item)'))]
@@ -22,18 +22,21 @@ eq_list = [$(subst $() ,$(,) ,$(foreach item,$(1),'$(item)'))]
 # Equivalence check of one level
 # $(1) is the short name in target names, $(2) the design. The check
 # takes the last database that layout wrote, from routing back to
-# placement, since the scan chains exist only from placement on. Macros
-# with a Liberty view are compared at their pins, and every other macro
-# of the design file (a partition) stays a black box.
+# placement, since the scan chains exist only from placement on. An ECO
+# has only its final database, and its netlist is compared with the
+# patched RTL of its design file. Macros with a Liberty view are compared
+# at their pins, and every other macro of the design file (a partition)
+# stays a black box.
 define level_eqcheck
-$(2)_EQ_DIR := build/$(2)/eqcheck
-$(2)_EQ_RESULTS := build/$(2)/orfs/results/asap7/$(2)/base
-$(2)_EQ_DATABASE := $$(firstword $$(wildcard $$(addprefix $$($(2)_EQ_RESULTS)/,5_route.odb 4_cts.odb 3_place.odb)))
-$(2)_EQ_RTL := $$(call eq_field,$(2),*design["files"])
-$(2)_EQ_CLOCKS := $$(call eq_field,$(2),*[clock["port"] for clock in design["clocks"]])
-$(2)_EQ_RESETS := $$(call eq_field,$(2),"$$(,) ".join("%s: %d" % (reset["port"]$$(,) reset["active"] == "high") \
+$(2)_EQ_DIR := $(REV_OUT)/$(2)/eqcheck
+$(2)_EQ_RESULTS := $$($(2)_REV_RESULTS)
+$(2)_EQ_STAGES := $$(if $$(filter base,$$($(2)_REV)),5_route.odb 4_cts.odb 3_place.odb,6_final.odb)
+$(2)_EQ_DATABASE := $$(firstword $$(wildcard $$(addprefix $$($(2)_EQ_RESULTS)/,$$($(2)_EQ_STAGES))))
+$(2)_EQ_RTL := $$(call eq_field,$$($(2)_REV_DESIGN),*design["files"])
+$(2)_EQ_CLOCKS := $$(call eq_field,$$($(2)_REV_DESIGN),*[clock["port"] for clock in design["clocks"]])
+$(2)_EQ_RESETS := $$(call eq_field,$$($(2)_REV_DESIGN),"$$(,) ".join("%s: %d" % (reset["port"]$$(,) reset["active"] == "high") \
   for reset in [design["reset"]] + design.get("more_resets"$$(,) [])))
-$(2)_EQ_MACROS := $$(call eq_field,$(2),*design.get("macros"$$(,) []))
+$(2)_EQ_MACROS := $$(call eq_field,$$($(2)_REV_DESIGN),*design.get("macros"$$(,) []))
 $(2)_EQ_LIBS := $$(EQ_CELL_LIBS) $$(wildcard $$(foreach name,$$($(2)_EQ_MACROS),$$(EQ_LIB_DIR)/$$(name).lib))
 $(2)_EQ_BOXES := $$(foreach name,$$($(2)_EQ_MACROS),$$(if $$(wildcard $$(EQ_LIB_DIR)/$$(name).lib),,$$(name)))
 
@@ -75,7 +78,7 @@ equivalence-$(1):
 	  echo "reset: {$$($(2)_EQ_RESETS)}"; \
 	  echo "reset_cycles: 8"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  $$(if $$(wildcard build/$(2)/synth/stages),echo "hints: ['$$(realpath build/$(2)/synth/stages)']";) \
+	  $$(if $$(wildcard $$($(2)_REV_BUILD)/synth/stages),echo "hints: ['$$(realpath $$($(2)_REV_BUILD)/synth/stages)']";) \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	  echo "budget_wall_s: $(EQ_WALL)"; \

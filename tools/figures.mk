@@ -33,7 +33,7 @@ for name in sys.argv[3:]:
 print(f"figures: {folder}/summary.txt, {folder}/figures.json")
 endef
 export FIGURES_MERGE
-figures_merge = python3 -c "$$FIGURES_MERGE" build/figures/$(1) $(1) $(figure_parts)
+figures_merge = python3 -c "$$FIGURES_MERGE" $(REV_OUT)/figures/$(1) $(1) $(figure_parts)
 
 # Liberty of the top's typical corner
 # The top's layout does not time that corner, so its config names no
@@ -41,40 +41,47 @@ figures_merge = python3 -c "$$FIGURES_MERGE" build/figures/$(1) $(1) $(figure_pa
 nmp_top_FIGURE_LIBS := TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(RANK_VIEWS)/nmp_rank_TC.lib'
 
 # One session of the layout tool: level, design, mode and corner
+# An ECO revision's database is the flow variant of its name, and the
+# top reads the partition's views of the same revision.
 figure_session = echo "clock-figures-$(1): $(3) mode, corner $(4)" && \
   { $(FIGURE_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/build/$(2)/orfs BUILD_DIR=$(CURDIR)/build/$(2) \
-  LOG_DIR=$(CURDIR)/build/figures/$(2)/logs OPENROAD_EXE=$(LAYOUT) NUM_CORES=1 CORNERS=$(4) \
+  LOG_DIR=$(CURDIR)/$(REV_OUT)/figures/$(2)/logs OPENROAD_EXE=$(LAYOUT) NUM_CORES=1 CORNERS=$(4) \
   run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_figures.tcl RUN_LOG_NAME_STEM=clock_$(3)_$(4) \
-  FIGURE_MODE=$(3) FIGURE_DIR=$(CURDIR)/build/figures/$(2)/parts FIGURE_SDC=constraints/$(2)/$(3).sdc \
-  FIGURE_SPEF=$(CURDIR)/build/$(2)/parasitics/$(SIGNOFF_CORNER_$(4)).spef \
-  $($(2)_FIGURE_LIBS) > /dev/null || { tail -20 build/figures/$(2)/logs/clock_$(3)_$(4).log; exit 1; }; } && \
-  cat build/figures/$(2)/parts/clock_$(3)_$(4).txt
+  FIGURE_MODE=$(3) FIGURE_DIR=$(CURDIR)/$(REV_OUT)/figures/$(2)/parts FIGURE_SDC=constraints/$(2)/$(3).sdc \
+  FIGURE_SPEF=$(CURDIR)/$($(2)_REV_BUILD)/parasitics/$(SIGNOFF_CORNER_$(4)).spef \
+  $($(2)_FIGURE_LIBS)$(if $($(2)_REV_FLOW), $($(2)_REV_FLOW)) > /dev/null || { tail -20 $(REV_OUT)/figures/$(2)/logs/clock_$(3)_$(4).log; exit 1; }; } && \
+  cat $(REV_OUT)/figures/$(2)/parts/clock_$(3)_$(4).txt
 
 # Figures of one level
 # $(1) is the short name in target names, $(2) the design. Macros and
 # hardened blocks, which the share leaves out, come from the level's
 # $(2)_MACROS and $(2)_BLOCKS.
 define level_figures
-$(2)_FINAL := build/$(2)/orfs/results/asap7/$(2)/base
+$(2)_FINAL := $$($(2)_REV_RESULTS)
+$(2)_FIGURES := $(REV_OUT)/figures/$(2)
 
 .PHONY: vt-share-$(1) clock-figures-$(1)
 vt-share-$(1):
 	@test -f $$($(2)_FINAL)/6_final.v || { echo "vt-share-$(1): no $$($(2)_FINAL)/6_final.v"; exit 1; }
-	@mkdir -p build/figures/$(2)/parts
-	@rm -f build/figures/$(2)/parts/vt_share.*
+	@mkdir -p $$($(2)_FIGURES)/parts
+	@rm -f $$($(2)_FIGURES)/parts/vt_share.*
 	@$(FIGURE_PINNED) python3 scripts/vt_share.py --limit $(SLVT_LIMIT) \
-	  $$(addprefix --macro ,$$($(2)_MACROS) $$($(2)_BLOCKS)) --json build/figures/$(2)/parts/vt_share.json \
-	  $$($(2)_FINAL)/6_final.v > build/figures/$(2)/parts/vt_share.txt; \
-	  status=$$$$?; cat build/figures/$(2)/parts/vt_share.txt; \
+	  $$(addprefix --macro ,$$($(2)_MACROS) $$($(2)_BLOCKS)) --json $$($(2)_FIGURES)/parts/vt_share.json \
+	  $$($(2)_FINAL)/6_final.v > $$($(2)_FIGURES)/parts/vt_share.txt; \
+	  status=$$$$?; cat $$($(2)_FIGURES)/parts/vt_share.txt; \
 	  $$(call figures_merge,$(2)) && test $$$$status -eq 0
 
-clock-figures-$(1): build/$(2)/parasitics/SS.spef
+# The base's parasitics are extracted on demand. An ECO layout brings its
+# own, and the target stops where they are missing.
+clock-figures-$(1): $$(if $$(filter base,$$($(2)_REV)),$$($(2)_REV_BUILD)/parasitics/SS.spef)
+	$$(if $$(filter base,$$($(2)_REV)),,@test -f $$($(2)_REV_BUILD)/parasitics/SS.spef || \
+	  { echo "clock-figures-$(1): no $$($(2)_REV_BUILD)/parasitics/SS.spef"; exit 1; })
 	@test -f $$($(2)_FINAL)/6_final.odb || { echo "clock-figures-$(1): no $$($(2)_FINAL)/6_final.odb"; exit 1; }
-	@mkdir -p build/figures/$(2)/parts build/figures/$(2)/logs
-	@rm -f build/figures/$(2)/parts/layout.* build/figures/$(2)/parts/clock_*
+	@mkdir -p $$($(2)_FIGURES)/parts $$($(2)_FIGURES)/logs
+	@rm -f $$($(2)_FIGURES)/parts/layout.* $$($(2)_FIGURES)/parts/clock_*
 	@$$(foreach mode,$(FIGURE_MODES),$$(foreach corner,$(CORNER_NAMES),$$(call figure_session,$(1),$(2),$$(mode),$$(corner)) &&)) true
-	@cat build/figures/$(2)/parts/layout.txt
+	@cat $$($(2)_FIGURES)/parts/layout.txt
 	@$$(call figures_merge,$(2))
 endef
 
@@ -85,7 +92,7 @@ $(eval $(call level_figures,top,nmp_top))
 # A copy of the partition's netlist with every other cell made SLVT must
 # fail on the limit (exit 1), and netlists with a cell of no known
 # flavour or with no cells must be refused (exit 2).
-VT_BAD := build/figures/vt_share_bad
+VT_BAD := $(REV_OUT)/figures/vt_share_bad
 .PHONY: vt-share-bad
 vt-share-bad:
 	@test -f $(nmp_rank_FINAL)/6_final.v || { echo "vt-share-bad: no $(nmp_rank_FINAL)/6_final.v"; exit 1; }

@@ -3,7 +3,7 @@
 FLAT_CPUS ?= 8-10
 FLAT_THREADS ?= 3
 FLAT_PINNED := taskset -c $(FLAT_CPUS)
-FLAT_DIR := build/flat_timing
+FLAT_DIR := $(REV_OUT)/flat_timing
 FLAT_SCRIPT := flow/scripts/flat_timing.tcl
 FLAT_MODES := func scan_shift
 FLAT_COPIES := u_rank0 u_rank1 u_rank2 u_rank3
@@ -13,19 +13,20 @@ FLAT_COPIES := u_rank0 u_rank1 u_rank2 u_rank3
 # FLAT_TOP_RUN to another run folder, or empty to take that level from its
 # own flow: the final netlist, with the parasitics that sign-off extracted
 # from the final layout for the partition's views (make abstract-rank, and
-# make build/nmp_top/parasitics/SS.spef for the top).
-FLAT_RANK_RUN ?= build/signoff/nmp_rank
-FLAT_TOP_RUN ?= build/signoff/nmp_top
-FLAT_RANK_FLOW := build/nmp_rank/orfs/results/asap7/nmp_rank/base
-FLAT_TOP_FLOW := build/nmp_top/orfs/results/asap7/nmp_top/base
+# make build/nmp_top/parasitics/SS.spef for the top). An ECO revision
+# reads the runs of its own configurations.
+FLAT_RANK_RUN ?= $(nmp_rank_REV_SIGNOFF)
+FLAT_TOP_RUN ?= $(nmp_top_REV_SIGNOFF)
+FLAT_RANK_FLOW := $(nmp_rank_REV_RESULTS)
+FLAT_TOP_FLOW := $(nmp_top_REV_RESULTS)
 
 # Process corner of each Liberty corner, also the sign-off runs' names
 flat_process = $(if $(filter WC,$(1)),SS,$(if $(filter TC,$(1)),TT,FF))
 
 flat_rank_netlist = $(if $(FLAT_RANK_RUN),$(FLAT_RANK_RUN)/layout/final.v,$(FLAT_RANK_FLOW)/6_final.v)
-flat_rank_spef = $(if $(FLAT_RANK_RUN),$(FLAT_RANK_RUN)/parasitics,build/nmp_rank/parasitics)/$(call flat_process,$(1)).spef
+flat_rank_spef = $(if $(FLAT_RANK_RUN),$(FLAT_RANK_RUN)/parasitics,$(nmp_rank_REV_BUILD)/parasitics)/$(call flat_process,$(1)).spef
 flat_top_netlist = $(if $(FLAT_TOP_RUN),$(FLAT_TOP_RUN)/layout/final.v,$(FLAT_TOP_FLOW)/6_final.v)
-flat_top_spef = $(if $(FLAT_TOP_RUN),$(FLAT_TOP_RUN)/parasitics,build/nmp_top/parasitics)/$(call flat_process,$(1)).spef
+flat_top_spef = $(if $(FLAT_TOP_RUN),$(FLAT_TOP_RUN)/parasitics,$(nmp_top_REV_BUILD)/parasitics)/$(call flat_process,$(1)).spef
 
 # Cells of one corner
 # Every threshold voltage that layout may pick, and the macros' typical

@@ -3,7 +3,7 @@
 FOUR_STATE_SIMULATOR := poppy
 FOUR_STATE_CPUS ?= 12
 FOUR_STATE_SEED ?= 1
-FOUR_STATE_DIR := build/four_state
+FOUR_STATE_DIR := $(REV_OUT)/four_state
 FOUR_STATE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_CASE := tests/cases/four_state_bad
 
@@ -16,7 +16,7 @@ FOUR_STATE_LIBRARY := $(FOUR_STATE_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(FOUR_STATE_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(sort $(wildcard tb/macros/*.v))
 
 # Sources of a design file, under a folder
-four_state_files = $(shell python3 -c 'import json; print(" ".join("$(2)" + name for name in json.load(open("designs/$(1).json"))["files"]))')
+four_state_files = $(shell python3 -c 'import json; print(" ".join("$(2)" + name for name in json.load(open("$(1)"))["files"]))')
 
 # Write the file list and run one bench
 # $(1) is the run's path without suffix, $(2) the bench, $(3) the RTL files.
@@ -40,16 +40,17 @@ four_state_passed = test "$$(cat $(1).status)" = 0 && grep -q "^FOUR-STATE PASS"
 
 .PHONY: four-state-rank four-state-top four-state-bad
 four-state-rank:
-	$(call four_state_run,$(FOUR_STATE_DIR)/rank,four_state_rank,$(call four_state_files,nmp_rank))
+	$(call four_state_run,$(FOUR_STATE_DIR)/rank,four_state_rank,$(call four_state_files,$(nmp_rank_REV_DESIGN)))
 	@$(call four_state_passed,$(FOUR_STATE_DIR)/rank)
 
 four-state-top:
-	$(call four_state_run,$(FOUR_STATE_DIR)/top,four_state_top,$(call four_state_files,nmp_top))
+	$(call four_state_run,$(FOUR_STATE_DIR)/top,four_state_top,$(call four_state_files,$(nmp_top_REV_DESIGN)))
 	@$(call four_state_passed,$(FOUR_STATE_DIR)/top)
 
 # The rank bench on a copy of the RTL with the reset of the bag tracker's
 # closed flag removed. The target passes only when the bench fails there
-# and names the output that the flag drives.
+# and names the output that the flag drives. The copy is of the base RTL
+# in every revision, since no ECO touches the tracker.
 FOUR_STATE_BAD_DIR := $(FOUR_STATE_DIR)/bad
 FOUR_STATE_BAD_OUTPUT := ps_done
 four-state-bad:
@@ -58,7 +59,7 @@ four-state-bad:
 	mkdir -p $(FOUR_STATE_BAD_DIR)
 	cp -r rtl $(FOUR_STATE_BAD_DIR)/rtl
 	patch -s -d $(FOUR_STATE_BAD_DIR) -p1 < $(FOUR_STATE_CASE)/no_reset.patch
-	$(call four_state_run,$(FOUR_STATE_BAD_DIR)/rank,four_state_rank,$(call four_state_files,nmp_rank,$(FOUR_STATE_BAD_DIR)/))
+	$(call four_state_run,$(FOUR_STATE_BAD_DIR)/rank,four_state_rank,$(call four_state_files,designs/nmp_rank.json,$(FOUR_STATE_BAD_DIR)/))
 	@if $(call four_state_passed,$(FOUR_STATE_BAD_DIR)/rank); then \
 	  echo "four-state-bad: the bench passed on the patched RTL"; exit 1; \
 	fi

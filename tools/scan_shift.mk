@@ -4,11 +4,11 @@ SCAN_SIMULATOR := poppy
 SCAN_CPUS ?= 13-14
 SCAN_THREADS ?= 2
 SCAN_SEED ?= 1
-SCAN_DIR := build/scan_shift
+SCAN_DIR := $(REV_OUT)/scan_shift
 SCAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_DIR := $(SCAN_DIR)/cells
-SCAN_RANK_NETLIST := build/nmp_rank/orfs/results/asap7/nmp_rank/base/6_final.v
-SCAN_TOP_NETLIST := build/nmp_top/orfs/results/asap7/nmp_top/base/6_final.v
+SCAN_RANK_NETLIST := $(nmp_rank_REV_RESULTS)/6_final.v
+SCAN_TOP_NETLIST := $(nmp_top_REV_RESULTS)/6_final.v
 
 SCAN_PINNED := taskset -c $(SCAN_CPUS)
 
@@ -34,7 +34,8 @@ $(foreach vt,L SL,$(eval $(call scan_cells,$(vt))))
 # $(1) is the short name in target names, $(2) the design and $(3) its
 # netlists, the design's own first. The run's files go to
 # $(SCAN_DIR)/$(2), and the bench and chain list stay there for the
-# broken-chain check.
+# broken-chain check. The chain lengths come from the trace, so that a
+# revision's added flops count without a change here.
 define level_scan
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $(SCAN_CELLS)
@@ -43,7 +44,7 @@ scan-shift-$(1): $(SCAN_CELLS)
 	@mkdir -p $(SCAN_DIR)/$(2)
 	@echo "scan-shift-$(1): tracing $(3)"
 	@$(SCAN_PINNED) python3 scripts/scan_chains.py --top $(2) $(addprefix --netlist ,$(3)) \
-	  --sdc constraints/$(2)/scan_shift.sdc --design designs/$(2).json --seed $(SCAN_SEED) \
+	  --sdc constraints/$(2)/scan_shift.sdc --design $($(2)_REV_DESIGN) --seed $(SCAN_SEED) \
 	  --bench $(SCAN_DIR)/$(2)/scan_shift_tb.sv --list $(SCAN_DIR)/$(2)/chains.txt \
 	  > $(SCAN_DIR)/$(2)/chains.log 2>&1; status=$$$$?; cat $(SCAN_DIR)/$(2)/chains.log; exit $$$$status
 	@{ for file in $(SCAN_CELLS) $(sort $(wildcard tb/macros/*.v)); do echo "-v $$$$file"; done; \
@@ -86,7 +87,7 @@ scan-shift-bad: scan-shift-rank
 # The trace must refuse the copy
 	@echo "scan-shift-bad: tracing the broken copy"
 	@$(SCAN_PINNED) python3 scripts/scan_chains.py --top nmp_rank --netlist $(SCAN_BAD_DIR)/nmp_rank.v \
-	  --sdc constraints/nmp_rank/scan_shift.sdc --design designs/nmp_rank.json > $(SCAN_BAD_DIR)/chains.log 2>&1; \
+	  --sdc constraints/nmp_rank/scan_shift.sdc --design $(nmp_rank_REV_DESIGN) > $(SCAN_BAD_DIR)/chains.log 2>&1; \
 	  status=$$?; grep -E "^scan chains: " $(SCAN_BAD_DIR)/chains.log | head -8; \
 	  echo "scan-shift-bad: trace exited $$status"; \
 	  test $$status != 0 && grep -q "^scan chains: FAIL" $(SCAN_BAD_DIR)/chains.log \

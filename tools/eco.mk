@@ -1,0 +1,110 @@
+# ECO revisions: synthesis of the patched RTL and the layout stages
+
+# Synthesis of one level's patched RTL
+# $(1) is the revision letter, $(2) the design. The patched copy under
+# build/eco_$(1)/src keeps the frozen sources' relative paths.
+define eco_synth
+eco_$(1)_$(2)_DIR := build/eco_$(1)/$(2)
+eco_$(1)_$(2)_RTL = $$(addprefix build/eco_$(1)/src/,$$($(2)_RTL))
+
+$$(eco_$(1)_$(2)_DIR)/synth.sum: FORCE
+	@$$(call update_sum,$$@,$$(eco_$(1)_$(2)_RTL) $$($(2)_SDC) $$($(2)_MACRO_LIBS) tools/synth.tcl)
+
+$$(eco_$(1)_$(2)_DIR)/synth/$(2).v: $$(eco_$(1)_$(2)_DIR)/synth.sum
+	@mkdir -p $$(@D)
+	@echo "synthesis: $(2), ECO $(1)"
+	$(PINNED) env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  MACRO_LIBS="$$($(2)_MACRO_LIBS)" MACRO_LEFS="$$($(2)_MACRO_LEFS)" \
+	  $(SYNTHESIS) tools/synth.tcl $(2) $$@ flow/$(2)/flow.sdc $$(eco_$(1)_$(2)_RTL) > $$(@D)/synth.log 2>&1 \
+	  || (tail -20 $$(@D)/synth.log; exit 1)
+endef
+
+# Layout ECO of one level on its routed base
+# $(1) is the revision letter, $(2) the design, $(3) the base revision's
+# results folder. The patch is bound to the base netlist, synthesized in
+# its wrapper, and its cells go into the routed database as a flow
+# variant of its own (eco_$(1)_route), which the base's final stages
+# finish. Where ECO_$(1)_REPAIR_MARGIN is set, threshold swaps on that
+# routed database, timed on its extracted parasitics, give the variant
+# eco_$(1); otherwise eco_$(1) is the routed patch itself. The ECO runs
+# at a thread count of its own, since the router's result follows it.
+ECO_THREADS ?= 4
+ECO_CPUS ?= 0-3
+define eco_layout
+eco_$(1)_$(2)_PATCH := build/eco_$(1)/$(2)/patch
+eco_$(1)_$(2)_BASE := $(3)
+eco_$(1)_$(2)_ROUTED := $$($(2)_BUILD)/orfs/results/asap7/$(2)/eco_$(1)$$(if $$(ECO_$(1)_REPAIR_MARGIN),_route)
+eco_$(1)_$(2)_RESULTS := $$($(2)_BUILD)/orfs/results/asap7/$(2)/eco_$(1)
+eco_$(1)_$(2)_ORFS = taskset -c $(ECO_CPUS) $$(subst $(PINNED) ,,$$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ECO_THREADS),$$($(2)_ORFS))) $$(ECO_$(1)_FINISH_ARGS)
+
+.PHONY: eco-layout-$(1)
+eco-layout-$(1): build/eco_$(1)/$(2)/6_final.def
+
+$$(eco_$(1)_$(2)_PATCH)/edits.tcl: eco/eco_$(1)_patch.sv eco/eco_$(1)_ports.py scripts/eco_patch.py scripts/eco_netlist.py \
+  tools/eco_patch.tcl $$(eco_$(1)_$(2)_BASE)/6_final.odb
+	@mkdir -p $$(@D)
+	python3 scripts/eco_patch.py bind --ports eco/eco_$(1)_ports.py --netlist $$(eco_$(1)_$(2)_BASE)/6_final.v \
+	  --def $$(eco_$(1)_$(2)_BASE)/6_final.def --out $$(@D)
+	cd $$(@D) && taskset -c $(ECO_CPUS) env THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(SYNTHESIS) $(CURDIR)/tools/eco_patch.tcl . $(CURDIR)/eco/eco_$(1)_patch.sv > synth.log 2>&1 || (tail -20 synth.log; exit 1)
+	@grep FLOW-040 $$(@D)/synth.log
+	python3 scripts/eco_patch.py apply --ports eco/eco_$(1)_ports.py --binding $$(@D)/binding.json \
+	  --patch $$(@D)/patch.v --netlist $$(eco_$(1)_$(2)_BASE)/6_final.v --def $$(eco_$(1)_$(2)_BASE)/6_final.def --out $$@
+
+$$(eco_$(1)_$(2)_ROUTED)/6_1_fill.odb: $$(eco_$(1)_$(2)_PATCH)/edits.tcl flow/scripts/eco_apply.tcl
+	@mkdir -p $$(@D)
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=$$(notdir $$(@D)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	  ECO_BASE_DB=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.odb ECO_BASE_SDC=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.sdc \
+	  ECO_EDITS=$(CURDIR)/$$< $$(ECO_$(1)_APPLY_ARGS)
+
+$$(eco_$(1)_$(2)_ROUTED)/6_final.gds: $$(eco_$(1)_$(2)_ROUTED)/6_1_fill.odb
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=$$(notdir $$(@D)) do-6_final.sdc do-6_report do-gds
+
+ifneq ($$(ECO_$(1)_REPAIR_MARGIN),)
+$$(eco_$(1)_$(2)_RESULTS)/6_1_fill.odb: $$(eco_$(1)_$(2)_ROUTED)/6_final.gds flow/scripts/eco_repair.tcl
+	@mkdir -p $$(@D)
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=eco_$(1) CORNERS=WC run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	  ECO_FIX_DB=$(CURDIR)/$$(eco_$(1)_$(2)_ROUTED)/6_final.odb ECO_FIX_SPEF=$(CURDIR)/$$(eco_$(1)_$(2)_ROUTED)/6_final.spef \
+	  ECO_BASE_SDC=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.sdc ECO_SETUP_MARGIN=$$(ECO_$(1)_REPAIR_MARGIN)
+
+$$(eco_$(1)_$(2)_RESULTS)/6_final.gds: $$(eco_$(1)_$(2)_RESULTS)/6_1_fill.odb
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=eco_$(1) do-6_final.sdc do-6_report do-gds
+endif
+
+build/eco_$(1)/$(2)/6_final.def: $$(eco_$(1)_$(2)_RESULTS)/6_final.gds
+	@mkdir -p $$(@D)
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=eco_$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_def.tcl RUN_LOG_NAME_STEM=def_6_final \
+	  DEF_STAGE=6_final DEF_FILE=$(CURDIR)/$$@
+endef
+
+# Parasitics and abstract of an ECO revision of the partition
+# $(1) is the revision letter. Each corner's timing view is written in a
+# session of its own, from constraints without set_driving_cell, as for
+# the base.
+define eco_views
+build/eco_$(1)/nmp_rank/parasitics/SS.spef: build/eco_$(1)/nmp_rank/6_final.def
+	rm -rf build/eco_$(1)/nmp_rank/parasitics build/eco_$(1)/nmp_rank/parasitics_run
+	$(PINNED) signoff run signoff/nmp_rank_eco_$(1).toml --only parasitics -j $(THREADS) --out build/eco_$(1)/nmp_rank/parasitics_run \
+	  > build/eco_$(1)/nmp_rank/parasitics.log 2>&1 || (tail -20 build/eco_$(1)/nmp_rank/parasitics.log; exit 1)
+	mkdir -p $$(@D)
+	for corner in $(SIGNOFF_CORNERS); do cp build/eco_$(1)/nmp_rank/parasitics_run/parasitics/$$$$corner.spef $$(@D)/ || exit 1; done
+
+build/eco_$(1)/nmp_rank/views/views.sdc: build/eco_$(1)/nmp_rank/6_final.def
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$(eco_$(1)_nmp_rank_RESULTS)/6_final.sdc > $$@
+
+.PHONY: eco-views-$(1)
+eco-views-$(1): build/eco_$(1)/nmp_rank/views/views.sdc build/eco_$(1)/nmp_rank/parasitics/SS.spef
+	$$(foreach corner,$(CORNER_NAMES),$$(nmp_rank_ORFS) FLOW_VARIANT=eco_$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) VIEWS_DIR=$(CURDIR)/build/eco_$(1)/nmp_rank/views \
+	  VIEWS_SDC=$(CURDIR)/$$< VIEWS_CORNER=$$(corner) \
+	  VIEWS_SPEF=$(CURDIR)/build/eco_$(1)/nmp_rank/parasitics/$$(SIGNOFF_CORNER_$$(corner)).spef &&) true
+	cp $$(eco_$(1)_nmp_rank_RESULTS)/6_final.v build/eco_$(1)/nmp_rank/views/nmp_rank.v
+
+# The top of ECO a: the base top's database with the new partition GDS
+build/eco_$(1)/nmp_top/6_final.gds: $$(eco_$(1)_nmp_rank_RESULTS)/6_final.gds
+	mkdir -p $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1) $$(@D)
+	cp $$(addprefix $$(nmp_top_RESULTS)/6_final.,odb def v sdc spef) $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1)/
+	$$(nmp_top_ORFS) FLOW_VARIANT=eco_$(1) RANK_GDS=$(CURDIR)/$$< do-gds
+	cp $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1)/6_final.gds $$@
+endef

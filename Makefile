@@ -1,12 +1,43 @@
 # Embedding gather-reduce engine
 
 .DEFAULT_GOAL := help
+
+# Revision that the own checks read: base, eco_a or eco_b
+# ECO a changes only the partition and ECO b only the top, so each level
+# is read from the last revision that changed it. The design files of an
+# ECO revision name its patched sources (make eco-designs-a, eco-designs-b).
+REV ?= base
+ifeq ($(filter base eco_a eco_b,$(REV)),)
+$(error REV is "$(REV)", not base, eco_a or eco_b)
+endif
+nmp_rank_REV := $(if $(filter base,$(REV)),base,eco_a)
+nmp_top_REV := $(if $(filter eco_b,$(REV)),eco_b,base)
+REV_OUT := $(if $(filter base,$(REV)),build,build/$(REV))
+
+# Inputs of each level in the revision
+define level_revision
+$(1)_REV_BUILD := $$(if $$(filter base,$$($(1)_REV)),build/$(1),build/$$($(1)_REV)/$(1))
+$(1)_REV_RESULTS := build/$(1)/orfs/results/asap7/$(1)/$$($(1)_REV)
+$(1)_REV_DESIGN := $$(if $$(filter base,$(REV)),designs/$(1).json,build/$(REV)/designs/$(1).json)
+$(1)_REV_SIGNOFF := build/signoff/$(1)$$(if $$(filter base,$(2)),,_$(2))
+endef
+$(eval $(call level_revision,nmp_rank,$(nmp_rank_REV)))
+$(eval $(call level_revision,nmp_top,$(REV)))
+
+# Final GDS of the top, and the settings that point the layout tool at a
+# revision's database. The top of ECO a keeps the base's database, with
+# the partition's new GDS merged in.
+nmp_top_REV_GDS := $(if $(filter eco_a,$(REV)),build/eco_a/nmp_top/6_final.gds,$(nmp_top_REV_RESULTS)/6_final.gds)
+nmp_rank_REV_FLOW := $(if $(filter base,$(REV)),,FLOW_VARIANT=$(nmp_rank_REV))
+nmp_top_REV_FLOW := $(if $(filter base,$(REV)),,FLOW_VARIANT=$(nmp_top_REV) RANK_VIEWS=$(CURDIR)/$(nmp_rank_REV_BUILD)/views)
+
 include tools/flow.mk
 include tools/equivalence.mk
 include tools/scan_shift.mk
 include tools/four_state.mk
 include tools/flat_timing.mk
 include tools/figures.mk
+include tools/eco.mk
 
 # Rank partition sources and macros
 nmp_rank_RTL := rtl/common/nmp_pkg.sv \
@@ -33,6 +64,24 @@ nmp_top_BLOCKS := nmp_rank
 nmp_top_LAYOUT_INPUTS := $(nmp_rank_VIEWS)/nmp_rank.lef $(nmp_rank_VIEWS)/nmp_rank_WC.lib $(nmp_rank_VIEWS)/nmp_rank_BC.lib \
   flow/scripts/scan_swap.tcl
 $(eval $(call level_flow,top,nmp_top))
+
+# Patched RTL of each ECO, synthesized as the base is
+$(eval $(call eco_synth,a,nmp_rank))
+$(eval $(call eco_synth,b,nmp_top))
+
+# Layout ECOs on the routed bases; ECO b goes on the ECO a top, whose
+# database is the base's. ECO a frees every signal wire of the partition
+# for the router (runs/eco-a.rst) and closes setup by threshold swaps;
+# ECO b routes only the nets that it changes. ECO b's top is finished
+# with ECO a's partition views and GDS.
+ECO_a_APPLY_ARGS := ECO_REROUTE=signal ECO_REPAIR=1 ECO_SETUP_MARGIN=0
+ECO_a_REPAIR_MARGIN := 10
+ECO_b_APPLY_ARGS := ECO_REPAIR=1 ECO_SETUP_MARGIN=0
+ECO_b_FINISH_ARGS = RANK_VIEWS=$(CURDIR)/build/eco_a/nmp_rank/views \
+  RANK_GDS=$(CURDIR)/build/nmp_rank/orfs/results/asap7/nmp_rank/eco_a/6_final.gds
+$(eval $(call eco_layout,a,nmp_rank,$(nmp_rank_RESULTS)))
+$(eval $(call eco_layout,b,nmp_top,$(nmp_top_RESULTS)))
+$(eval $(call eco_views,a))
 
 .PHONY: help
 help:
@@ -98,7 +147,7 @@ bench-lanes8:
 # sign-off leaves out the pins of the SRAMs inside the partitions. The bad
 # input adds a lone 0.216 x 0.096 um M4 pad, which must fail the check.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-M4_PADS_GDS := build/nmp_top/orfs/results/asap7/nmp_top/base/6_final.gds
+M4_PADS_GDS := $(nmp_top_REV_GDS)
 M4_PADS_LEFS := $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 .PHONY: m4-pads-top m4-pads-bad
 m4-pads-top:
@@ -111,16 +160,26 @@ m4-pads-bad:
 # The starvation cap of ECO a goes into this loop. Its trial on the base
 # (runs/starvation-trial.rst) added no gate between the ready registers
 # and the grant, only loads on the grant and valid nets, so the routed
-# base must keep 20 ps in the loop. The bad input cuts the clock by
-# 100 ps and must fail.
-PICK_BAR := 20
+# base must keep 20 ps in the loop. With the cap built in, the loop of an
+# ECO revision need only close. The bad input cuts the clock by 100 ps
+# and must fail.
+PICK_BAR := $(if $(filter base,$(nmp_rank_REV)),20,0)
+PICK_SPEF := $(nmp_rank_REV_BUILD)/parasitics/SS.spef
 PICK_RUN = $(nmp_rank_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/pick_loop_slack.tcl CORNERS=WC PICK_STAGE=6_final \
-  PICK_SDC=$(CURDIR)/constraints/nmp_rank/func.sdc PICK_SPEF=$(CURDIR)/build/nmp_rank/parasitics/SS.spef PICK_BAR=$(PICK_BAR)
+  PICK_SDC=$(CURDIR)/constraints/nmp_rank/func.sdc PICK_SPEF=$(CURDIR)/$(PICK_SPEF) PICK_BAR=$(PICK_BAR)$(if $(nmp_rank_REV_FLOW), \
+  $(nmp_rank_REV_FLOW) LOG_DIR=$(CURDIR)/$(REV_OUT)/pick_loop)
+
+# The base's parasitics are extracted on demand, and an ECO layout brings
+# its own
+PICK_NEEDS := $(if $(filter base,$(nmp_rank_REV)),$(PICK_SPEF))
+PICK_FOUND = @test -f $(PICK_SPEF) || { echo "pick-loop: no $(PICK_SPEF)"; exit 1; }
 .PHONY: pick-loop-rank pick-loop-bad
-pick-loop-rank: build/nmp_rank/parasitics/SS.spef
+pick-loop-rank: $(PICK_NEEDS)
+	$(if $(PICK_NEEDS),,$(PICK_FOUND))
 	$(PICK_RUN) RUN_LOG_NAME_STEM=pick_loop
 
-pick-loop-bad: build/nmp_rank/parasitics/SS.spef
+pick-loop-bad: $(PICK_NEEDS)
+	$(if $(PICK_NEEDS),,$(PICK_FOUND))
 	! $(PICK_RUN) RUN_LOG_NAME_STEM=pick_loop_bad PICK_TIGHTEN=100
 
 # ECO revisions
@@ -139,6 +198,14 @@ eco-sources-a eco-sources-b: eco-sources-%:
 	  echo "eco-sources-$*: $$patch"; \
 	  patch -p1 -s -d build/eco_$*/src < $$patch || exit 1; \
 	done
+
+# Design files that name the patched copies, for sign-off and the own
+# checks. ECO b names the partition's sources from ECO a's copy.
+.PHONY: eco-designs-a eco-designs-b
+eco-designs-a eco-designs-b: eco-designs-%: eco-sources-%
+	python3 scripts/eco_designs.py eco_$*
+
+eco-designs-b: eco-sources-a
 
 # Every run of the patched bench on the patched RTL
 eco-bench-a eco-bench-b: eco-bench-%: eco-sources-%

@@ -1,3 +1,15 @@
+diff --git a/designs/nmp_rank.json b/designs/nmp_rank.json
+index 94ae370..9ddaa2f 100644
+--- a/designs/nmp_rank.json
++++ b/designs/nmp_rank.json
+@@ -54,6 +54,7 @@
+       "model/nmp_model_pkg.sv",
+       "tb/nmp_bench_pkg.sv",
+       "tb/nmp_axi_master.sv",
++      "tb/nmp_cap_monitor.sv",
+       "tb/nmp_dram_rank.sv",
+       "tb/nmp_host_driver.sv",
+       "tb/nmp_phy_model.sv",
 diff --git a/designs/nmp_top.json b/designs/nmp_top.json
 index 9ef39e2..a20c5be 100644
 --- a/designs/nmp_top.json

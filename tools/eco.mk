@@ -103,7 +103,7 @@ eco-views-$(1): build/eco_$(1)/nmp_rank/views/views.sdc build/eco_$(1)/nmp_rank/
 
 # The top of ECO a: the base top's database with the new partition GDS
 build/eco_$(1)/nmp_top/6_final.gds: $$(eco_$(1)_nmp_rank_RESULTS)/6_final.gds
-	mkdir -p $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1) $$(@D)
+	mkdir -p $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1) $$(nmp_top_BUILD)/orfs/logs/asap7/nmp_top/eco_$(1) $$(@D)
 	cp $$(addprefix $$(nmp_top_RESULTS)/6_final.,odb def v sdc spef) $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1)/
 	$$(nmp_top_ORFS) FLOW_VARIANT=eco_$(1) RANK_GDS=$(CURDIR)/$$< do-gds
 	cp $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1)/6_final.gds $$@

@@ -74,7 +74,7 @@ $(eval $(call eco_synth,b,nmp_top))
 # for the router (runs/eco-a.rst) and closes setup by threshold swaps;
 # ECO b routes only the nets that it changes. ECO b's top is finished
 # with ECO a's partition views and GDS.
-ECO_a_APPLY_ARGS := ECO_REROUTE=signal ECO_REPAIR=1 ECO_SETUP_MARGIN=0
+ECO_a_APPLY_ARGS := ECO_REROUTE=signal ECO_REPAIR=1 ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_ROUTE_DESIGN=1
 ECO_a_REPAIR_MARGIN := 10
 ECO_b_APPLY_ARGS := ECO_REPAIR=1 ECO_SETUP_MARGIN=0
 ECO_b_FINISH_ARGS = RANK_VIEWS=$(CURDIR)/build/eco_a/nmp_rank/views \

@@ -782,8 +782,8 @@ in the top, keep about 5% more free area than the rest of their level, so that
 
 Space alone does not make room in the pick loop's timing. Before RTL freeze,
 a trial of the starvation cap is made on the base design, and the base's pick
-loop must close with at least the slack that the trial uses. A project script
-is to check this and is not built yet.
+loop must close with at least the slack that the trial uses, which
+``make pick-loop-rank`` checks on the routed base.
 
 The rules that you see at the pins of the ECO revision are in the Interface
 document (section ECO revision).

@@ -50,6 +50,17 @@ for check in scan-shift-rank scan-shift-top four-state-rank four-state-top timin
   own "$check"
 done
 
+
+# The ECO revisions on the routed bases, with their own checks
+build eco-layout-a eco-views-a build/eco_a/nmp_top/6_final.gds eco-layout-b
+if bash scripts/signoff_eco.sh > build/logs/signoff_eco.log 2>&1; then
+  note "ECO revisions: pass"
+else
+  note "ECO revisions: FAIL (build/logs/signoff_eco.log)"
+  status=1
+fi
+tail -n 25 build/logs/signoff_eco.log
+
 echo
 printf '%s\n' "${results[@]}"
 exit $status

@@ -180,20 +180,39 @@ foreach flop $flops {
 }
 
 # Size and buffer the patch against the frozen logic
+# Every other cell and net is held, so that repair changes only the
+# patch's cells and the nets that the patch touches.
 if {[env_var_exists_and_non_empty ECO_REPAIR] && $::env(ECO_REPAIR)} {
   foreach inst $locked {
     $inst setDoNotTouch 1
   }
+  set patch_nets {}
+  foreach net $touched {
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set patch_nets [$net getName] 1
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
   set before [llength [$block getInsts]]
   set_dont_use $::env(DONT_USE_CELLS)
   estimate_parasitics -placement
-  repair_design
+  set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
+  repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_last_gasp
   detailed_placement
   set repaired [expr {[llength [$block getInsts]] - $before}]
   puts "eco: repair added $repaired cells"
   foreach inst $locked {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
 }
 
@@ -275,33 +294,50 @@ if {$full_route} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
 
-# Repair again on the new global routes
-# New routes of frozen nets differ from the base's, which the base's
-# repair had met. The patch's cells may be sized and buffered, the frozen
-# cells only swapped for another threshold in place, and the clock tree
-# stays as it is.
-if {[env_var_exists_and_non_empty ECO_GRT_REPAIR] && $::env(ECO_GRT_REPAIR)} {
+# Mend slew and load on the new global routes, where every wire is new
+# The frozen cells stay as they are, and so do the tie and clock nets, so
+# repair can only buffer the nets that miss.
+if {$full_route && [env_var_exists_and_non_empty ECO_ROUTE_DESIGN] && $::env(ECO_ROUTE_DESIGN)} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
-  set before [llength [$block getInsts]]
+  set held_nets {}
+  set patch_cells {}
+  foreach inst $added {
+    dict set patch_cells [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $patch_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || ($driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]])} {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+  }
   foreach inst $locked {
-    $inst setDoNotTouch 1
     $inst setPlacementStatus LOCKED
   }
-  repair_design
-  repair_timing -setup -setup_margin 0 -few_cells -skip_last_gasp
-  foreach inst $locked {
-    $inst setDoNotTouch 0
-  }
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -skip_last_gasp
+  set before [llength [$block getInsts]]
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin 0 -cap_margin 0
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_design.rpt
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: repair on global routes added [expr {[llength [$block getInsts]] - $before}] cells"
-  report_worst_slack -max
+  puts "eco: repair on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
 }
 
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \

@@ -25,6 +25,37 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence vt_swap -match_cell_footprint
 
+# Swap the drivers of nets that miss the slew limit to the fastest threshold
+# The patch's taps load some frozen nets more than their drivers were
+# sized for; the fastest threshold of the same cell keeps its outline.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  set count 0
+  foreach inst [lsort -unique $drivers] {
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_SL} fastest] && $fastest ne $master
+        && [$db findMaster $fastest] ne "NULL"} {
+      $inst swapMaster [$db findMaster $fastest]
+      incr count
+    }
+  }
+  puts "eco repair: pass $pass, [llength [lsort -unique $drivers]] drivers of slew misses, $count swapped"
+  if {$count == 0} {
+    break
+  }
+}
+
 # Take back any swap to another outline
 set swapped 0
 set reverted 0

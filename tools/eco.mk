@@ -30,6 +30,7 @@ endef
 # at a thread count of its own, since the router's result follows it.
 ECO_THREADS ?= 4
 ECO_CPUS ?= 0-3
+ECO_TOP_HOLD_MARGIN ?= 10
 define eco_layout
 eco_$(1)_$(2)_PATCH := build/eco_$(1)/$(2)/patch
 eco_$(1)_$(2)_BASE := $(3)
@@ -94,17 +95,49 @@ build/eco_$(1)/nmp_rank/views/views.sdc: build/eco_$(1)/nmp_rank/6_final.def
 	sed '/set_driving_cell/d' $$(eco_$(1)_nmp_rank_RESULTS)/6_final.sdc > $$@
 
 .PHONY: eco-views-$(1)
-eco-views-$(1): build/eco_$(1)/nmp_rank/views/views.sdc build/eco_$(1)/nmp_rank/parasitics/SS.spef
+eco-views-$(1): build/eco_$(1)/nmp_rank/views/nmp_rank_BC.lib
+
+build/eco_$(1)/nmp_rank/views/nmp_rank_BC.lib: build/eco_$(1)/nmp_rank/views/views.sdc build/eco_$(1)/nmp_rank/parasitics/SS.spef
 	$$(foreach corner,$(CORNER_NAMES),$$(nmp_rank_ORFS) FLOW_VARIANT=eco_$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) VIEWS_DIR=$(CURDIR)/build/eco_$(1)/nmp_rank/views \
 	  VIEWS_SDC=$(CURDIR)/$$< VIEWS_CORNER=$$(corner) \
 	  VIEWS_SPEF=$(CURDIR)/build/eco_$(1)/nmp_rank/parasitics/$$(SIGNOFF_CORNER_$$(corner)).spef &&) true
 	cp $$(eco_$(1)_nmp_rank_RESULTS)/6_final.v build/eco_$(1)/nmp_rank/views/nmp_rank.v
 
-# The top of ECO a: the base top's database with the new partition GDS
-build/eco_$(1)/nmp_top/6_final.gds: $$(eco_$(1)_nmp_rank_RESULTS)/6_final.gds
-	mkdir -p $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1) $$(nmp_top_BUILD)/orfs/logs/asap7/nmp_top/eco_$(1) $$(@D)
-	cp $$(addprefix $$(nmp_top_RESULTS)/6_final.,odb def v sdc spef) $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1)/
-	$$(nmp_top_ORFS) FLOW_VARIANT=eco_$(1) RANK_GDS=$(CURDIR)/$$< do-gds
-	cp $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1)/6_final.gds $$@
+# Parasitics of an ECO revision of the top, extracted by sign-off
+build/eco_$(1)/nmp_top/parasitics/SS.spef: build/eco_$(1)/nmp_top/6_final.def
+	rm -rf build/eco_$(1)/nmp_top/parasitics build/eco_$(1)/nmp_top/parasitics_run
+	$(PINNED) signoff run signoff/nmp_top_eco_$(1).toml --only parasitics -j $(THREADS) --out build/eco_$(1)/nmp_top/parasitics_run \
+	  > build/eco_$(1)/nmp_top/parasitics.log 2>&1 || (tail -20 build/eco_$(1)/nmp_top/parasitics.log; exit 1)
+	mkdir -p $$(@D)
+	for corner in $(SIGNOFF_CORNERS); do cp build/eco_$(1)/nmp_top/parasitics_run/parasitics/$$$$corner.spef $$(@D)/ || exit 1; done
+
+# The top of ECO a: the base top with the new partition in all four places
+# The partition's new views ask more hold at some inputs, so the top's
+# ends that keep less than ECO_TOP_HOLD_MARGIN at the fast corner get a
+# hold buffer, with every other cell held, and only their nets are routed
+# again.
+eco_$(1)_nmp_top_RESULTS := $$(nmp_top_BUILD)/orfs/results/asap7/nmp_top/eco_$(1)
+eco_$(1)_nmp_top_ORFS = taskset -c $(ECO_CPUS) $$(subst $(PINNED) ,,$$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ECO_THREADS),$$(nmp_top_ORFS))) \
+  FLOW_VARIANT=eco_$(1) RANK_VIEWS=$(CURDIR)/build/eco_$(1)/nmp_rank/views RANK_GDS=$(CURDIR)/$$(eco_$(1)_nmp_rank_RESULTS)/6_final.gds
+
+$$(eco_$(1)_nmp_top_RESULTS)/6_1_fill.odb: build/eco_$(1)/nmp_rank/views/nmp_rank_BC.lib flow/scripts/eco_hold.tcl
+	mkdir -p $$(@D)
+	$$(eco_$(1)_nmp_top_ORFS) CORNERS=BC run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
+	  ECO_BASE_DB=$(CURDIR)/$$(nmp_top_RESULTS)/6_final.odb ECO_BASE_SDC=$(CURDIR)/$$(nmp_top_RESULTS)/6_final.sdc \
+	  ECO_HOLD_SDC=$(CURDIR)/constraints/nmp_top/func.sdc ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN)
+
+$$(eco_$(1)_nmp_top_RESULTS)/6_final.gds: $$(eco_$(1)_nmp_top_RESULTS)/6_1_fill.odb
+	$$(eco_$(1)_nmp_top_ORFS) do-6_final.sdc do-6_report do-gds
+
+build/eco_$(1)/nmp_top/6_final.def: $$(eco_$(1)_nmp_top_RESULTS)/6_final.gds
+	@mkdir -p $$(@D)
+	$$(eco_$(1)_nmp_top_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_def.tcl RUN_LOG_NAME_STEM=def_6_final \
+	  DEF_STAGE=6_final DEF_FILE=$(CURDIR)/$$@
+
+build/eco_$(1)/nmp_top/6_final.gds: build/eco_$(1)/nmp_top/6_final.def
+	cp $$(eco_$(1)_nmp_top_RESULTS)/6_final.gds $$@
+
+.PHONY: eco-top-$(1)
+eco-top-$(1): build/eco_$(1)/nmp_top/6_final.gds
 endef

@@ -11,7 +11,7 @@ ifeq ($(filter base eco_a eco_b,$(REV)),)
 $(error REV is "$(REV)", not base, eco_a or eco_b)
 endif
 nmp_rank_REV := $(if $(filter base,$(REV)),base,eco_a)
-nmp_top_REV := $(if $(filter eco_b,$(REV)),eco_b,base)
+nmp_top_REV := $(REV)
 REV_OUT := $(if $(filter base,$(REV)),build,build/$(REV))
 
 # Inputs of each level in the revision
@@ -69,19 +69,19 @@ $(eval $(call level_flow,top,nmp_top))
 $(eval $(call eco_synth,a,nmp_rank))
 $(eval $(call eco_synth,b,nmp_top))
 
-# Layout ECOs on the routed bases; ECO b goes on the ECO a top, whose
-# database is the base's. ECO a frees every signal wire of the partition
+# Layout ECOs on the routed bases; ECO b goes on the ECO a top, which is
+# the base top with hold buffers for the new partition's views. ECO a frees every signal wire of the partition
 # for the router (runs/eco-a.rst) and closes setup by threshold swaps;
 # ECO b routes only the nets that it changes. ECO b's top is finished
 # with ECO a's partition views and GDS.
 ECO_a_APPLY_ARGS := ECO_REROUTE=signal ECO_REPAIR=1 ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_ROUTE_DESIGN=1
 ECO_a_REPAIR_MARGIN := 10
-ECO_b_APPLY_ARGS := ECO_REPAIR=1 ECO_SETUP_MARGIN=0
+ECO_b_APPLY_ARGS := ECO_REPAIR=1 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10
 ECO_b_FINISH_ARGS = RANK_VIEWS=$(CURDIR)/build/eco_a/nmp_rank/views \
   RANK_GDS=$(CURDIR)/build/nmp_rank/orfs/results/asap7/nmp_rank/eco_a/6_final.gds
 $(eval $(call eco_layout,a,nmp_rank,$(nmp_rank_RESULTS)))
-$(eval $(call eco_layout,b,nmp_top,$(nmp_top_RESULTS)))
 $(eval $(call eco_views,a))
+$(eval $(call eco_layout,b,nmp_top,build/nmp_top/orfs/results/asap7/nmp_top/eco_a))
 
 .PHONY: help
 help:

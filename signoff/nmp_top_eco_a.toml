@@ -8,7 +8,7 @@ related_clocks = [["axi_clk", "clk"]]
 
 [files]
 synth = "build/nmp_top/synth/nmp_top.v"
-def = "build/nmp_top/6_final.def"
+def = "build/eco_a/nmp_top/6_final.def"
 gds = "build/eco_a/nmp_top/6_final.gds"
 
 [[mode]]
@@ -69,13 +69,12 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "the register map is word aligned, and bits 14, 15, 30 and 31 are reserved in every register (Interface, Registers)"
 
 # ECO on the routed base
-# ECO a changes the partition alone, so the top's final DEF is the base's.
-# Sign-off refuses a start that is the final DEF itself, so the start is
-# the DEF that layout wrote beside the base database.
+# The top of ECO a is the base top with the new partition, and hold
+# buffers at the top's ends that the partition's new views tightened.
 [frozen]
 start = "build/nmp_top/orfs/results/asap7/nmp_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO a changes only the partition, whose outline and pins stay as the base built them, so the top's layout is the base's (Specification, ECOs designed in)"
+reason = "ECO a changes the partition, whose outline and pins stay as the base built them; the top only gains hold buffers for the partition's new timing views, in free sites, so no base cell moves or is removed (Specification, ECOs designed in)"
 
 [[goal]]
 figure = "cells_added"

@@ -69,12 +69,12 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "the register map is word aligned, and bits 14, 15, 30 and 31 are reserved in every register (Interface, Registers)"
 
 # ECO on the routed base
-# The top of ECO a is the base's layout, so the base's DEF is the start.
+# ECO b goes on the top of ECO a, whose DEF is the start.
 # New gates take free sites in place of fill, so no base cell moves.
 # Sign-off counts no fill, and an except name that matches no change
 # fails, so only the new flops, which join clock leaves, are listed.
 [frozen]
-start = "build/nmp_top/6_final.def"
+start = "build/eco_a/nmp_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_axi_regs.event_pending[2]*", "u_axi_regs.event_taken[2]*", "u_reduce.result_nonfinite*"]
 reason = "ECO b adds three flops (result_nonfinite in u_reduce, event_pending[2] and event_taken[2] in u_axi_regs) to existing clock leaves and scan chains, and its gates take sites that fill cells held, so no base cell moves or is removed (Specification, ECOs designed in)"

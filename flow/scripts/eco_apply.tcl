@@ -205,6 +205,9 @@ if {[env_var_exists_and_non_empty ECO_REPAIR] && $::env(ECO_REPAIR)} {
   set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
   repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_last_gasp
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 1
+  }
   detailed_placement
   set repaired [expr {[llength [$block getInsts]] - $before}]
   puts "eco: repair added $repaired cells"

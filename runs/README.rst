@@ -39,6 +39,12 @@ rank, whole run                f733096  sign-off  +19.4    0        +12.5    n/a
 top, whole run                 dbe6673  sign-off  +36.4      0        +10.0       n/a        0          67.3%, 53,222
 cap trial, placed              2a6e0d0  placed    +120.2   n/a      n/a      n/a        n/a        46,991 synth.
 bench workload, settled        6a84e0a  RTL       n/a      n/a      n/a      n/a        n/a        n/a
+ECO a, patch nets only         ff94997  routed    n/a      n/a      n/a      n/a        179        n/a
+ECO a, every signal net        7721fc7  routed    -40.8    n/a      n/a      none       0          64.9%, 60,586
+ECO a, threshold swaps         7721fc7  routed    +10.1    0        +8.9     none       0          64.9%, 60,586
+ECO b, its nets only           7721fc7  routed    +28.6    0        +1.6     none       0          67.3%, 53,271
+ECO a top, hold buffers        499f8cd  routed    +28.5    0        +11.0    none       0          67.3%, 53,232
+ECO b on the ECO a top         499f8cd  routed    +28.6    0        +10.9    none       0          67.3%, 53,283
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -67,10 +73,17 @@ Records:
   change.
 - `starvation-trial.rst`: the trial of ECO a's cap on the base, and the
   pick loop's bar.
+- `eco-a.rst` and `eco-b.rst`: the two ECOs on the routed bases, their
+  routing attempts, instances, timing, equivalence and sign-off.
 
 The cap trial's slack is the pick loop's alone (paths from the ready
 registers), with ideal clocks. The settled-window workload gave 127.24 GB/s
 (``bench-workload.rst``).
+
+`eco_a_cells.png` and `eco_b_cells.png` show each ECO's patch cells in red
+among the frozen cells, drawn from the revision's DEF by
+`scripts/eco_picture.py` (repair buffers, which the router named, are not
+marked).
 
 `nmp_rank_route.png` and `nmp_top_route.png` are the final partition and
 top (both built at commit 6ac7625), drawn by `make image-rank STAGE=6_final` and

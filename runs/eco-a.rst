@@ -1,0 +1,210 @@
+ECO a: starvation cap on the routed partition
+============================================
+
+.. default-role:: literal
+
+ECO a (Specification, ECOs designed in) goes on the routed base partition
+of commit 6ac7625, whose netlist, floorplan and clock tree stay frozen.
+`make eco-layout-a` runs it as flow variants of the base, and
+`make eco-views-a` writes the revision's parasitics and views.
+
+How the script works
+--------------------
+
+No tool computes a functional patch, so the change is written as a small
+module, `eco/eco_a_patch.sv`. Its inputs are signals that the routed
+netlist already holds: the window's valid, started and age registers, the
+registered READ (`tag_push`), the partition's registered reset, the pick's
+16 grant bits, and the frozen next state of the 48 ready registers. Its
+outputs are the ready registers' new next state. Each new ready term is the
+frozen one ANDed with the cap, because the cap only adds `!cap_hold` to
+the ACT and PRE terms and `started || !cap_hold` to the READ term, and
+every other condition is already in the frozen term. The six new registers
+(`hit_count[4:0]`, `oldest_served`) live in the patch.
+
+`scripts/eco_patch.py bind` finds the routed netlist's net for each input:
+by register name, or, for the grant bits, by random simulation of the whole
+netlist against the frozen RTL's grant (the netlist keeps no names of
+combinational nets). Where both polarities exist it takes the nearer one.
+Synthesis maps the patch in a generated wrapper whose ports are those nets
+(235 cells, 6 of them registers). `apply` names the cells, gives the
+registers their RTL names, and places each cell at the mean of what it
+connects to, moved to the nearest 5 um bin that stays under 70% density.
+
+`flow/scripts/eco_apply.tcl` then, on the routed base database:
+
+1. takes the fill out and locks every base cell,
+2. adds the cells, swaps each new flop for its scan twin, hands the ready
+   registers' D pins to the patch, and puts the six flops into the chain
+   ahead of `u_sched.tag_push` (an even count keeps the chain's polarity),
+3. clocks each new flop from the ungated leaf of the nearest flop of
+   `u_sched` (`clknet_leaf_76_clk` and `clknet_leaf_85_clk`),
+4. legalizes the new cells alone, and sizes and buffers the patch with
+   every other cell and net held (14 buffers),
+5. takes the wires off every signal net (clock nets keep theirs), routes
+   globally, buffers the nets that miss slew on the new global routes with
+   the base cells held (29 buffers), and routes in detail.
+
+`flow/scripts/eco_repair.tcl` then times the routed revision on its
+extracted wires and closes setup by threshold swaps alone, which keep each
+cell's outline and pins, so no wire changes (80 cells). The flow's final
+stages fill it and write the GDS.
+
+Instances and checks
+--------------------
+
+Sign-off's `frozen` check against the base DEF (`signoff/nmp_rank_eco_a.toml`,
+keeping ports, pins, pin order, outline, clock tree and placement):
+
+================================ ==========
+Figure                           ECO a
+================================ ==========
+Cells added                      278 (235 patch, 43 buffers)
+Cells moved                      0
+Cells removed                    0
+Cells resized (threshold swaps)  80
+Nets rerouted                    26,468
+================================ ==========
+
+The flow's own timing at the slow corner, on its extracted wires:
+
+================================ ==========
+Stage                            WNS
+================================ ==========
+Routed base                      +11.1 ps
+Patch routed                     -40.8 ps
+After the threshold swaps        +10.1 ps
+================================ ==========
+
+The loss at routing is on frozen paths from the age registers through the
+pick into the window and bank table (`pair_older` to `hit`, `count_a`,
+`count_b`), which the new routes of every net lengthened; the swaps put 80
+cells on those paths onto faster thresholds.
+
+Equivalence: eqcheck proves the revision's netlist equal to the patched RTL
+(`make equivalence-rank REV=eco_a`: EQUIVALENT, exit 0), and sign-off's
+`equiv` compares it with the synthesized patched RTL. Before layout,
+`scripts/eco_check.py` compared the patched netlist with that synthesis by
+random simulation at four seeds (0 differences; 6 without the patch).
+
+Routing attempts
+----------------
+
+The attempts ran with the scripts of commit 7721fc7 or their drafts
+between commits ff94997 and 7721fc7, at four threads, with the settings
+that each row names (`ECO_REROUTE`, `ECO_REGION_MARGIN`,
+`ECO_RIPUP_MARGIN` of `flow/scripts/eco_apply.tcl`). Only the patch's 546
+nets were freed first, which keeps every other wire.
+The router did not close in the scheduler, where the patch meets the pick
+loop's dense wiring:
+
+========================================= =================================
+Attempt                                   Router markers
+========================================= =================================
+Patch nets only, cells at their centroid  3,154 after 4 rounds
+Patch nets only, cells spread (70%)       2,185, then 314, 286, 173, 179
+                                          over five calls
+Patch nets only, cells spread (55%)       hovered between 69 and 259
+Also nets in the patch's box + 2 um       hovered between 47 and 139
+(7,929 nets)
+Also nets around each marker, 1.5 um      298, then 482 (4,529 nets freed)
+and 3 um, in rounds                       309 (8,029 freed), not closing
+Every signal net, incremental global      0
+route
+Every signal net, a full global route     7 left, extraction refused
+========================================= =================================
+
+So the ECO frees every signal wire and keeps the placement, the clock
+wires and the grid. With every wire new, frozen paths lost up to about 60 ps,
+which neither repair of the patch at placement (margins of 0, 25 and 40 ps:
+-32.0 to -34.5 ps after routing) nor a repair on global routes (108 cells,
+86 of them behind tie cells, over the budget) won back; repair on the
+extracted wires with resizing (+10.7 ps) moved cells and needed 412 nets
+routed again, which did not close either, and threshold swaps alone closed
+it. A repair with the flow's 20% slew margin at placement left the router
+with 72 to 101 markers at the partition's top edge.
+
+The top of ECO a
+----------------
+
+The top takes the ECO a partition in all four places. Its first whole run
+(on the base top's database) failed hold by 0.03 ps at the fast corner, on
+`dfi2_rddata_w0[45]` into `u_rank2/dfi_rddata_w0[45]`: the partition's
+new wires made its input path faster, and its fast view asks 120.8 ps of
+hold there against 95.5 ps in the base view. `flow/scripts/eco_hold.tcl`
+(`make eco-top-a`) then buffers, on the base top, every end that keeps
+under 10 ps of hold at the fast corner by the flow's own timing, which
+reads 7 ps more than sign-off on that path, with every other cell held:
+10 buffers, 20 nets routed again with no marker, worst hold +11.0 ps
+(+4.6 ps before). The top's other wires stay as they are.
+
+Sign-off
+--------
+
+The whole run of `signoff/nmp_rank_eco_a.toml` on the revision (layout of
+commit 7721fc7's scripts, run with `--record`) says SIGNOFF PASS:
+
+=============================== =============== ===============
+Figure                          Base            ECO a
+=============================== =============== ===============
+Setup at SS                     +19.4 ps        +18.9 ps
+Hold (worst, FF)                +12.5 ps        +8.8 ps
+Static IR drop                  0.32% / 0.35%   0.35% (worst)
+Clock slew                      54.9 ps         55.1 ps
+Mutants (all, control)          29/30, 19/20    30/30, 20/20
+Cells placed                    60,308          60,586
+=============================== =============== ===============
+
+The mutant figures of the revision include the partition's own bench;
+by the design's bench alone they are 96.7% and 95.0%.
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    6 of 6 items passed, 68 s
+    PASS  design       14 of 14 items passed, 163 s
+    PASS  frozen       7 of 7 items passed, 192 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  crossings    2 of 2 items passed, 246 s
+    PASS  lvs          7 of 7 items passed, 262 s
+    PASS  parasitics   3 of 3 items passed, 1743 s
+    PASS  electrical   13 of 13 items passed, 1743 s
+    PASS  slack        36 of 36 items passed, 1745 s
+    PASS  corners      11 of 11 items passed, 1745 s
+    PASS  rtl          7 of 7 items passed, 3015 s
+    PASS  macros       15 of 15 items passed, 3262 s
+    PASS  exceptions   3 of 3 items passed, 3734 s
+    PASS  constrained  19 of 19 items passed, 3735 s
+    PASS  clocks       10 of 10 items passed, 3735 s
+    PASS  sdc          20 of 20 items passed, 3735 s
+    PASS  routing      6 of 6 items passed, 3878 s
+    PASS  coverage     5 of 5 items passed, 4140 s
+    PASS  bench        15 of 15 items passed, 4158 s
+    PASS  power        3 of 3 items passed, 4256 s
+    PASS  drc          3 of 3 items passed, 4310 s
+    PASS  gatesim      24 of 24 items passed, 4318 s
+    PASS  ir           2 of 2 items passed, 4373 s
+    PASS  mutants      2 of 2 items passed, 4408 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nmp_rank_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's own checks on the revision (`REV=eco_a`): scan shift of all
+16 chains (chain 3 now 649 flops, 6 more than in the base), four-state,
+SLVT share 3.65%, clock figures, and the pick loop at +30.2 ps pass;
+`pick-loop-bad` fails as it must.
+
+What is not met or not checked
+------------------------------
+
+- Every untouched wire is not kept: 26,468 nets carry new wires. The
+  router could not fit the patch between the wires that stayed.
+- 80 frozen cells change threshold, which moves no cell and no wire.
+- The new flops' hold and setup are judged by sign-off only.

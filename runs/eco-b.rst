@@ -1,0 +1,76 @@
+ECO b: sticky non-finite status on the routed top
+=================================================
+
+.. default-role:: literal
+
+ECO b (Specification, ECOs designed in; Interface, ECO revision) goes on the
+top of the second stepping, which holds ECO a: the routed top of ECO a
+(`runs/eco-a.rst`), which is the base top of commit 6ac7625 with ECO a's
+partition in all four places and 10 hold buffers.
+`make eco-layout-b` runs it as a flow variant of the base top, finished
+with ECO a's partition views and GDS.
+
+How the script works
+--------------------
+
+The base already reads ERR bit 2 and IRQ_EN bit 2 back and ORs their
+product into `irq`, with both registers held at 0. The patch,
+`eco/eco_b_patch.sv`, adds the event path: `u_reduce.result_nonfinite` (an
+exponent of all ones in any lane of a result beat), `event_pending[2]` in
+the core clock domain and `event_taken[2]` in the AXI domain, as for the
+other core events, and it takes over the D pins of `err[2]` (set by the
+event, cleared by writing 1) and `irq_enable[2]` (the write path).
+
+Its inputs are found in the routed netlist as for ECO a
+(`eco/eco_b_ports.py`): the 64 exponent bits, the resets, the write address,
+strobe and data bits from their registers' own outputs or the buffers and
+inverters behind them, and the write decodes of ERR and IRQ_EN and the
+result-valid term by random simulation. A register's state alone was not
+enough for the AXI reset: a gate of the row-burst logic has the same
+signature on random states, and `scripts/eco_check.py` caught the wrong
+binding at its second seed, so resets and data bits are taken only from
+their registers' own outputs. The check's own cases hold the registers for
+a write or read of ERR and IRQ_EN, which random states almost never reach
+(the clear of ERR bit 2 came up 0 times in 4,096).
+
+Synthesis maps the patch to 42 cells, 3 of them registers. Each new flop
+joins a chain ahead of a frozen flop of its own clock and block
+(`u_reduce.stage5_valid`, `u_axi_regs.event_pending[0]`,
+`u_axi_regs.event_taken[0]`), with an inverter after it so that each chain
+keeps its polarity, and takes the ungated leaf of the nearest flop of its
+block and clock. The repair of the patch with every other cell and net held
+adds 4 buffers for slew and 2 for hold, to 10 ps at the placement
+estimate, since the first whole run failed hold by 2.2 ps on the patch's
+own path from `event_taken[2]` to `event_pending[2]`. Only the 134 nets that the patch touches lose their wires,
+and the router closes them with no marker.
+
+Instances and checks
+--------------------
+
+================================ ==========
+Figure                           ECO b
+================================ ==========
+Cells added                      51 (42 patch, 3 chain inverters, 6 buffers)
+Cells moved                      0
+Nets routed again                134
+================================ ==========
+
+The flow's own timing of the top (slow corner setup, fast corner hold, on
+its extracted wires and ECO a's partition views): setup +28.6 ps, hold
++10.9 ps, against +28.5 ps and +11.0 ps on the ECO a top it goes on
+(+28.5 ps and +4.5 ps on the base top). The worst setup path is a frozen
+one in `reduce`; the new paths into `result_nonfinite` have more slack.
+
+Equivalence: eqcheck proves the revision's netlist equal to the patched RTL
+(`make equivalence-top REV=eco_b`: EQUIVALENT, exit 0). Before layout,
+`scripts/eco_check.py` found 0 differences at four seeds with five runs
+each, and fails on a patch broken on purpose (a NAND made an AND on the
+ERR clear: 5 differences).
+
+What is not met or not checked
+------------------------------
+
+- The gate that drove `irq_enable[2]`'s old D input and the tie cell that
+  held `err[2]` now drive nothing. They are left in place.
+- The patch's synthesis takes the three clocks as asynchronous, so paths
+  between them inside the patch are timed only by sign-off.

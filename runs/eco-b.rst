@@ -67,8 +67,41 @@ Equivalence: eqcheck proves the revision's netlist equal to the patched RTL
 each, and fails on a patch broken on purpose (a NAND made an AND on the
 ERR clear: 5 differences).
 
+Sign-off
+--------
+
+The whole runs of `signoff/nmp_top_eco_a.toml` and
+`signoff/nmp_top_eco_b.toml` (with `--record`, five threads each) started
+while the ECO a partition's own run was under way, and that run empties
+its folder first, so both stopped `power` and `ir` with an error ("there is
+no file build/signoff/nmp_rank_eco_a/report.json"), and `levels` reads
+the same report. Those three checks were then started alone. Of what had
+ended when this record was written, every other check passed, among them
+frozen (7 of 7), equiv, rtl, lvs, crossings, slack (36 of 36), electrical
+and clocks. Their timing reports give, over every corner of the
+functional mode:
+
+=============================== ============ ============ ============
+Figure                          Base top     ECO a top    ECO b top
+=============================== ============ ============ ============
+Setup                           +36.4 ps     +36.4 ps     +36.5 ps
+Hold                            +10.0 ps     +3.8 ps      +4.0 ps
+=============================== ============ ============ ============
+
+The first whole runs of both tops, on the base top's database, had failed
+only hold: by 0.03 ps at ECO a's top and by 2.2 ps on ECO b's own
+handshake path, which the hold buffers of both tops now cover.
+
+The project's own checks on both tops pass: scan shift of every chain,
+four-state, flat timing (setup +18.7 ps, hold +4.0 ps at the fast corner,
+for both), SLVT share, clock figures and the M4 check with the SRAMs'
+pins drawn.
+
 What is not met or not checked
 ------------------------------
+
+- The tops are not signed off: the whole runs were not repeated after
+  the partition's report existed.
 
 - The gate that drove `irq_enable[2]`'s old D input and the tie cell that
   held `err[2]` now drive nothing. They are left in place.

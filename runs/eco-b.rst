@@ -73,12 +73,15 @@ Sign-off
 The whole runs of `signoff/nmp_top_eco_a.toml` and
 `signoff/nmp_top_eco_b.toml` (with `--record`, five threads each) started
 while the ECO a partition's own run was under way, and that run empties
-its folder first, so both stopped `power` and `ir` with an error ("there is
-no file build/signoff/nmp_rank_eco_a/report.json"), and `levels` reads
-the same report. Those three checks were then started alone. Of what had
-ended when this record was written, every other check passed, among them
-frozen (7 of 7), equiv, rtl, lvs, crossings, slack (36 of 36), electrical
-and clocks. Their timing reports give, over every corner of the
+its folder first. The ECO a top's run reached `power` and `ir` before the
+partition's run had ended and stopped them with an error ("there is no
+file build/signoff/nmp_rank_eco_a/report.json"); those two and `levels`
+were then started alone. The ECO b top's run reached them later, and
+they passed (IR 2 of 2, power 4 of 4). Of what had ended when this record
+was written, every other check passed on both tops, among them frozen,
+equiv, rtl, lvs, crossings, slack (36 of 36), electrical, clocks, and at
+the ECO a top gatesim (24 of 24) and mutants; drc, levels, goals and
+record were still running. Their timing reports give, over every corner of the
 functional mode:
 
 =============================== ============ ============ ============
@@ -100,8 +103,9 @@ pins drawn.
 What is not met or not checked
 ------------------------------
 
-- The tops are not signed off: the whole runs were not repeated after
-  the partition's report existed.
+- The tops are not signed off: the ECO a top's whole run was not
+  repeated after the partition's report existed, and the ECO b top's run
+  had not ended when this was written.
 
 - The gate that drove `irq_enable[2]`'s old D input and the tie cell that
   held `err[2]` now drive nothing. They are left in place.

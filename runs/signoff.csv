@@ -14,6 +14,21 @@ nmp_rank,setup_slack_ns,0.019424
 nmp_rank,synth_cells,46199
 nmp_rank,timed_endpoints,43956
 nmp_rank,wire_length_um,368189
+nmp_rank_eco_a,bench_lanes,16
+nmp_rank_eco_a,bench_module_gbps,127.24
+nmp_rank_eco_a,bench_module_gbps_avg,117.21
+nmp_rank_eco_a,cell_area_um2,8773.94
+nmp_rank_eco_a,core_area_um2,20603.3
+nmp_rank_eco_a,die_area_um2,21228.5
+nmp_rank_eco_a,excepted_endpoints,0
+nmp_rank_eco_a,exceptions,4
+nmp_rank_eco_a,hold_slack_ns,0.008764
+nmp_rank_eco_a,period_ns,0.952
+nmp_rank_eco_a,power_mw,126.282
+nmp_rank_eco_a,setup_slack_ns,0.01894
+nmp_rank_eco_a,synth_cells,46977
+nmp_rank_eco_a,timed_endpoints,43980
+nmp_rank_eco_a,wire_length_um,375937
 nmp_top,bench_lanes,16
 nmp_top,bench_module_gbps,127.24
 nmp_top,bench_module_gbps_avg,117.24

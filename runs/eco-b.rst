@@ -75,8 +75,8 @@ The whole runs of `signoff/nmp_top_eco_a.toml` and
 while the ECO a partition's own run was under way, and that run empties
 its folder first. The ECO a top's run reached `power` and `ir` before the
 partition's run had ended and stopped them with an error ("there is no
-file build/signoff/nmp_rank_eco_a/report.json"); those two and `levels`
-were then started alone. The ECO b top's run reached them later, and
+file build/signoff/nmp_rank_eco_a/report.json"); those two and `levels`,
+run alone afterwards, passed (power 4 of 4, IR 2 of 2, levels 1 of 1). The ECO b top's run reached them later, and
 they passed (IR 2 of 2, power 4 of 4). Of what had ended when this record
 was written, every other check passed on both tops, among them frozen,
 equiv, rtl, lvs, crossings, slack (36 of 36), electrical, clocks, and at

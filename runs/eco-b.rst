@@ -81,7 +81,9 @@ they passed (IR 2 of 2, power 4 of 4). Of what had ended when this record
 was written, every other check passed on both tops, among them frozen,
 equiv, rtl, lvs, crossings, slack (36 of 36), electrical, clocks, and at
 the ECO a top gatesim (24 of 24) and mutants; drc, levels, goals and
-record were still running. Their timing reports give, over every corner of the
+record were still running at the ECO b top. The ECO a top's run ended SIGNOFF FAIL
+on power, ir and levels alone (26 passed, drc among them; goals open on the
+throughput row). Their timing reports give, over every corner of the
 functional mode:
 
 =============================== ============ ============ ============

@@ -46,3 +46,19 @@ nmp_top,setup_slack_ns,0.036355
 nmp_top,synth_cells,34332
 nmp_top,timed_endpoints,58470
 nmp_top,wire_length_um,723294
+nmp_top_eco_a,bench_lanes,16
+nmp_top_eco_a,bench_module_gbps,127.24
+nmp_top_eco_a,bench_module_gbps_avg,117.21
+nmp_top_eco_a,cell_area_um2,8649.35
+nmp_top_eco_a,core_area_um2,144795
+nmp_top_eco_a,die_area_um2,144804
+nmp_top_eco_a,excepted_endpoints,35
+nmp_top_eco_a,exceptions,7
+nmp_top_eco_a,gbps_per_lane,7.9525
+nmp_top_eco_a,hold_slack_ns,0.003769
+nmp_top_eco_a,max_delays_ns,0.952
+nmp_top_eco_a,period_ns,0.952
+nmp_top_eco_a,setup_slack_ns,0.036355
+nmp_top_eco_a,synth_cells,34332
+nmp_top_eco_a,timed_endpoints,58470
+nmp_top_eco_a,wire_length_um,723309

@@ -1,66 +1,167 @@
 #!/usr/bin/env bash
-# Full sign-off of both levels and the project's own checks
+# Full sign-off of both levels and both ECO revisions, with the own checks
 #
 # Every step runs; the last lines list the verdicts, and the script fails
-# unless both levels give SIGNOFF PASS and every own check passes.
+# unless the five sign-off runs give SIGNOFF PASS and every own check
+# passes. Each run is recorded (--record) in runs/signoff.csv.
+#
+# Steps run side by side where their inputs allow, in three lanes:
+#   main:  build the partition, then the top; the base's own checks; the
+#          ECO revisions' own checks once their layouts stand
+#   ECO:   once the partition stands, the ECO a partition and its run;
+#          once the top stands, the ECO a top and the ECO b top
+#   runs:  each sign-off run starts when the reports it reads exist
+# Layout steps keep their own pinned thread counts, so a layout comes out
+# the same as when it is built alone. SIGNOFF_JOBS sets the cores of each
+# sign-off run.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/logs
-results=()
-status=0
+jobs=${SIGNOFF_JOBS:-5}
+logs=build/logs
+state=build/logs/signoff_state
+mkdir -p "$logs"
+rm -rf "$state"
+mkdir -p "$state"
+results=$state/results
 
 note() {
-  results+=("$1")
+  echo "$1" >> "$results"
   echo "signoff: $1"
 }
 
-# Build one level to GDS, with the DEF and parasitics that sign-off reads
+# Build make targets; mark NAME done, or failed
 build() {
-  if make "$@" > "build/logs/signoff_build_$1.log" 2>&1; then
-    note "build $*: done"
+  local name=$1
+  shift
+  if make "$@" > "$logs/signoff_build_$name.log" 2>&1; then
+    note "build $name: done"
+    touch "$state/$name.done"
   else
-    note "build $*: FAILED (build/logs/signoff_build_$1.log)"
-    status=1
+    note "build $name: FAILED ($logs/signoff_build_$name.log)"
+    touch "$state/$name.failed"
   fi
 }
 
-# Run the sign-off command on one level
+# Wait for a step; fail if it failed
+waitfor() {
+  while [ ! -e "$state/$1.done" ]; do
+    if [ -e "$state/$1.failed" ]; then
+      return 1
+    fi
+    sleep 20
+  done
+}
+
+# Mark steps that cannot run, so that nothing waits for them
+skip() {
+  local name
+  for name in "$@"; do
+    [ -e "$state/$name.done" ] || touch "$state/$name.failed"
+  done
+}
+
+# Run the sign-off command on one configuration, recorded
 judge() {
-  signoff run "signoff/$1.toml" > "build/logs/signoff_$1.log" 2>&1
-  note "$1: $(grep -E '^SIGNOFF' "build/logs/signoff_$1.log" | tail -1)"
-  grep -q '^SIGNOFF PASS' "build/logs/signoff_$1.log" || status=1
-}
-
-# Run one own check
-own() {
-  if make "$1" > "build/logs/signoff_own_$1.log" 2>&1; then
-    note "$1: pass"
+  signoff run "signoff/$1.toml" -j "$jobs" --record > "$logs/signoff_$1.log" 2>&1
+  note "$1: $(grep -E '^SIGNOFF' "$logs/signoff_$1.log" | tail -1)"
+  if grep -q '^SIGNOFF PASS' "$logs/signoff_$1.log"; then
+    touch "$state/judge_$1.done"
   else
-    note "$1: FAIL (build/logs/signoff_own_$1.log)"
-    status=1
+    touch "$state/judge_$1.failed"
   fi
 }
 
-build gds-rank abstract-rank build/nmp_rank/6_final.def
-judge nmp_rank
-build gds-top build/nmp_top/6_final.def build/nmp_top/parasitics/SS.spef
-judge nmp_top
+# Run one own check, on the base or on a revision
+own() {
+  local rev=${2:-base}
+  local log="$logs/signoff_own_${rev}_$1.log"
+  if make "$1" ${2:+REV=$2} > "$log" 2>&1; then
+    note "$1 ($rev): pass"
+  else
+    note "$1 ($rev): FAIL ($log)"
+  fi
+}
+
+# A sign-off run that needs its partition's report: the report must
+# exist, whatever its verdict, since the top's power, ir and levels read it
+judge_after() {
+  local report=$1
+  local config=$2
+  while [ ! -e "$state/judge_$report.done" ] && [ ! -e "$state/judge_$report.failed" ]; do
+    sleep 20
+  done
+  judge "$config"
+}
+
+# The partition first: everything else reads it
+build rank gds-rank abstract-rank build/nmp_rank/6_final.def
+judge nmp_rank &
+
+# ECO lane
+(
+  if waitfor rank; then
+    build eco_designs eco-designs-a eco-designs-b
+    build eco_rank eco-layout-a eco-views-a
+    if waitfor eco_rank && waitfor eco_designs; then
+      judge nmp_rank_eco_a &
+      if waitfor top; then
+        build eco_top_a build/eco_a/nmp_top/6_final.gds
+        build eco_top_b eco-layout-b
+        waitfor eco_top_a && judge_after nmp_rank_eco_a nmp_top_eco_a &
+        waitfor eco_top_b && judge_after nmp_rank_eco_a nmp_top_eco_b &
+      else
+        note "ECO tops: not built (the base top failed)"
+        skip eco_top_a eco_top_b
+      fi
+      wait
+    else
+      note "ECO revisions: not judged (a build failed)"
+      skip eco_rank eco_top_a eco_top_b
+    fi
+  else
+    note "ECO revisions: not built (the partition failed)"
+    skip eco_rank eco_top_a eco_top_b
+  fi
+) &
+
+# Main lane: the top, then the own checks
+if waitfor rank; then
+  build top gds-top build/nmp_top/6_final.def build/nmp_top/parasitics/SS.spef
+  if waitfor top; then
+    judge_after nmp_rank nmp_top &
+  fi
+fi
 for check in scan-shift-rank scan-shift-top four-state-rank four-state-top timing-flat \
   vt-share-rank vt-share-top clock-figures-rank clock-figures-top m4-pads-top pick-loop-rank; do
   own "$check"
 done
-
-
-# The ECO revisions on the routed bases, with their own checks
-build eco-layout-a eco-views-a build/eco_a/nmp_top/6_final.gds eco-layout-b
-if bash scripts/signoff_eco.sh > build/logs/signoff_eco.log 2>&1; then
-  note "ECO revisions: pass"
+if waitfor eco_rank; then
+  for check in equivalence-rank scan-shift-rank four-state-rank vt-share-rank clock-figures-rank pick-loop-rank; do
+    own "$check" eco_a
+  done
 else
-  note "ECO revisions: FAIL (build/logs/signoff_eco.log)"
-  status=1
+  note "ECO a partition's own checks: not run (its build failed)"
 fi
-tail -n 25 build/logs/signoff_eco.log
+for revision in eco_a eco_b; do
+  if waitfor "eco_top_${revision#eco_}"; then
+    for check in equivalence-top scan-shift-top four-state-top timing-flat vt-share-top clock-figures-top m4-pads-top; do
+      own "$check" "$revision"
+    done
+  else
+    note "$revision top's own checks: not run (its build failed)"
+  fi
+done
+wait
 
 echo
-printf '%s\n' "${results[@]}"
-exit $status
+sort "$results"
+for config in nmp_rank nmp_top nmp_rank_eco_a nmp_top_eco_a nmp_top_eco_b; do
+  if [ ! -e "$state/judge_$config.done" ] && [ ! -e "$state/judge_$config.failed" ]; then
+    echo "signoff: $config: not run"
+  fi
+done
+if grep -q -E 'FAIL|not run|not built|not judged' "$results" \
+  || [ "$(ls "$state"/judge_*.done 2>/dev/null | wc -l)" -ne 5 ]; then
+  exit 1
+fi
+exit 0

@@ -38,6 +38,7 @@ include tools/four_state.mk
 include tools/flat_timing.mk
 include tools/figures.mk
 include tools/eco.mk
+include tools/handoff.mk
 
 # Rank partition sources and macros
 nmp_rank_RTL := rtl/common/nmp_pkg.sv \
@@ -181,6 +182,23 @@ pick-loop-rank: $(PICK_NEEDS)
 pick-loop-bad: $(PICK_NEEDS)
 	$(if $(PICK_NEEDS),,$(PICK_FOUND))
 	! $(PICK_RUN) RUN_LOG_NAME_STEM=pick_loop_bad PICK_TIGHTEN=100
+
+# Hand-off views of the base and both ECO revisions (tools/handoff.mk
+# writes one revision: make handoff REV=...)
+.PHONY: handoff-all
+handoff-all:
+	for rev in base eco_a eco_b; do $(MAKE) --no-print-directory handoff REV=$$rev || exit 1; done
+
+# The hand-off list must fail on a missing view: the bad input is a copy
+# of the revision's hand-off folder with the partition's LEF emptied.
+.PHONY: handoff-bad
+handoff-bad:
+	test -f build/handoff/$(REV)/MANIFEST.txt || { echo "handoff-bad: run make handoff REV=$(REV) first"; exit 1; }
+	rm -rf build/handoff/bad && mkdir -p build/handoff/bad
+	cp -r build/handoff/$(REV)/nmp_rank build/handoff/$(REV)/nmp_top build/handoff/bad/
+	: > build/handoff/bad/nmp_rank/nmp_rank.lef
+	! python3 scripts/handoff.py build/handoff/bad $(REV)-bad
+	rm -rf build/handoff/bad
 
 # ECO revisions
 # The frozen sources build the base. Each ECO's RTL and bench changes are

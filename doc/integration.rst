@@ -7,35 +7,102 @@ These notes are for the team that places `nmp_top` in the buffer chip. The
 ports, registers and resets are in the Interface document, and the
 floorplan and budgets are derived in the Specification.
 
-Views
------
+Outline and pins
+----------------
 
-`make route-top` builds the top from the RTL, and `make abstract-rank`
-writes the partition's views that the top is built with:
+The top's die is 601.92 x 240.57 um (144,803.9 um2), the outline frozen at
+RTL freeze, with the core the same size but for 0.04 um at the east edge.
+The four partitions (140.40 x 151.20 um each) stand along the south edge,
+3.84 um above it, 9.94 um apart. The top's 1,988 signal ports lie on
+three edges, as the floorplan script places them:
 
-====================================== ======================================
-File                                   Contents
-====================================== ======================================
-`build/nmp_rank/views/nmp_rank.lef`    Partition abstract, pins on M3 at the
-                                       north and south edges, supply pins on
-                                       M6
-`build/nmp_rank/views/nmp_rank_WC.lib` Partition timing at SS, 0.63 V, 100 C
-`build/nmp_rank/views/nmp_rank_TC.lib` Partition timing at TT, 0.70 V, 25 C
-`build/nmp_rank/views/nmp_rank_BC.lib` Partition timing at FF, 0.77 V, 25 C
-`build/nmp_top/synth/nmp_top.v`        Synthesized netlist of the top
-====================================== ======================================
+=========== ====== =========================================================
+Edge        Layer  Ports
+=========== ====== =========================================================
+North       M5     The index stream (`idx_*`, 258 ports, 1.112 um apart)
+                   west of the die's centre; `clk` and `rst_n` at the
+                   centre, 2 um apart; the result stream (`res_*`, 263
+                   ports, 0.691 um apart) east of the keep-out
+West        M4     AXI4-Lite, `irq`, `test_mode`, `scan_en`, `scan_in`
+                   and `scan_out` (146 ports, 0.384 um apart), from the
+                   north-west corner down
+South       M3     The four DFI ports (330 a rank), each pin straight under
+                   the partition pin that it feeds, as wide as its wire
+=========== ====== =========================================================
+
+The PHY of rank k abuts the south edge under partition k. Nothing is
+placed on the east edge.
+
+Keep-out
+--------
+
+The chip's fuse bank and process monitor sit in a keep-out in the top's
+north edge, from x = 331.06 to 406.30 um and from y = 192.46 um to the die's
+edge. The top places no cell there and draws no wire on any layer in it;
+the chip may place its own cells there and route into it from the north.
+The top's rows are also kept free of cells in a passage under the
+keep-out, down to the partitions, where the top's wires to the partitions
+run.
+
+Timing budgets
+--------------
+
+The top's constraints (`constraints/nmp_top/func.sdc`) give each port a
+budget that counts from the mean clock arrival at the top's registers,
+which is what the chip's clock must present at `clk`: an ideal edge at
+the pin. The inputs are driven by a `BUFx4` and the outputs load 10 fF.
+
+=============================== ============ ================================
+Ports                           Clock        Outside the block (max / min)
+=============================== ============ ================================
+DFI, both directions            `clk`        380 ps / 0 ps
+Index stream, result stream     `clk`        475 ps / 0 ps
+AXI4-Lite, `irq`                `s_axi_aclk` 950 ps / 0 ps
+`rst_n`                         asynchronous at most 952 ps of wire to the
+                                             first synchronizer stage
+Scan ports                      `clk`,       timed in the scan_shift mode
+                                `s_axi_aclk` at 10 ns
+=============================== ============ ================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both clocks, with
+a derate of 0.95 / 1.05 on cells and wires (0.90 / 1.10 on the SRAMs,
+which have a typical view only). The chip's timing of the block's ports
+holds where its own paths outside the block keep within these figures.
+
+Hand-off views
+--------------
+
+`make handoff REV=base` (or `eco_a`, `eco_b`; `make handoff-all` for the
+three) writes the views of one revision into `build/handoff/REV/`, one
+folder a level, and lists them with sizes and SHA-256 sums in
+`MANIFEST.txt`; the list fails on a missing or empty file
+(`make handoff-bad` shows it):
+
+=============================== =============================================
+File                            Contents
+=============================== =============================================
+`<level>.gds`                   Final layout; the top's holds the partitions
+`<level>.lef`                   Abstract: pins, supply pins, obstructions up
+                                to the top signal layer
+`<level>.v`                     Final netlist, with fill, taps and decap
+`<level>_SS.lib`, `_TT.lib`,    Timing view at SS 0.63 V 100 C, TT 0.70 V
+`_FF.lib`                       25 C and FF 0.77 V 25 C
+`<level>_SS.spef`, `_TT.spef`,  Parasitics that the sign-off command
+`_FF.spef`                      extracts; its rules give the same RC at the
+                                three corners, so the three files are equal
+`<level>_func.sdc`,             Constraints of each mode, written out whole
+`<level>_scan_shift.sdc`        against the final netlist
+=============================== =============================================
 
 Each Liberty view is written in a session of its own corner, from the
 final constraints without `set_driving_cell`, and from the SPEF that the
-sign-off command extracts from the partition's final layout
-(`build/nmp_rank/parasitics/`). The layout tool's own extraction has no
-via resistance and put the partition's clock tree about 60 ps short, so
-views written from it would make a top balanced against them miss flat
-timing between the levels.
-
-The GDS, final netlist, SPEF and SDC of each level are written by the sign-off
-run under `build/signoff/<level>/`. None of them is committed. Each is
-rebuilt from a clean checkout by the make targets above.
+sign-off command extracts from the final layout. With several corners
+loaded, a fast view takes the slow corner's clock-to-output and hides hold
+misses at the next level; the layout tool's own extraction has no via
+resistance and put the partition's clock tree about 60 ps short. The
+partition's views are the ones the top is built and signed off with
+(`make abstract-rank`, `make eco-views-a`). None of these files is
+committed; each is rebuilt from a clean checkout.
 
 Partition pin order
 -------------------
@@ -54,7 +121,11 @@ Clocks and resets
 edge of `clk`, because the register paths between the two domains are timed
 as synchronous. The constraints make the same assumption. Both resets are
 taken through plain-flop synchronizers, so both clocks must run while a
-reset is held for its minimum length.
+reset is held for its minimum length: `rst_n` low for at least 16 `clk`
+cycles, `s_axi_aresetn` for at least 8 `s_axi_aclk` cycles (Interface,
+Resets). Each acts two cycles after its pin. A core reset of at most
+10,000 `clk` cycles keeps the DRAM's contents, since the partitions do not
+refresh during it.
 
 Hold `scan_en` and `test_mode` at 0 in functional use. In scan shift both
 are 1 and both clocks run at 10 ns. The 17 chains start at `scan_in[16:0]`
@@ -81,3 +152,28 @@ The bump positions are printed by the floorplan (`Power grid: bump`) and
 are the power sources of the top's sign-off configuration. The static drop budget is 2.5% in the top
 and 0.5% inside a partition, so 3% per rail in all. Macro power for the drop
 analysis is 2 mW per 256x64 SRAM and 1.5 mW per register file.
+
+ECO revisions
+-------------
+
+The second stepping holds two ECOs on the frozen base (Specification,
+ECOs designed in; Interface, for their registers and behaviour). The
+outline, pins, keep-out, budgets and supply above are the same in every
+revision, and the partition's pin order does not change.
+
+=========== ================================ ================================
+Revision    Partition                        Top
+=========== ================================ ================================
+`base`      base                             base
+`eco_a`     ECO a: the starvation cap in the base, with the ECO a partition
+            scheduler's pick loop; new       in all four places and 10 hold
+            timing views                     buffers at its inputs
+`eco_b`     as in `eco_a`                    ECO a's top with the sticky
+                                             non-finite status bit and its
+                                             enable on `irq`
+=========== ================================ ================================
+
+Use the views of one revision together: the ECO a partition's views
+ask more hold at some inputs than the base's, which the ECO a top's hold
+buffers answer. `runs/eco-a.rst` and `runs/eco-b.rst` give what each ECO
+added and the slack before and after.

@@ -7,7 +7,8 @@
 #
 # Steps run side by side where their inputs allow, in three lanes:
 #   main:  build the partition, then the top; the base's own checks; the
-#          ECO revisions' own checks once their layouts stand
+#          ECO revisions' own checks once their layouts stand; the hand-off
+#          views; flat timing of each revision once its runs have ended
 #   ECO:   once the partition stands, the ECO a partition and its run;
 #          once the top stands, the ECO a top and the ECO b top
 #   runs:  each sign-off run starts when the reports it reads exist
@@ -60,6 +61,15 @@ skip() {
   done
 }
 
+# Mark sign-off runs that cannot start
+skip_judge() {
+  local name
+  for name in "$@"; do
+    note "$name: not run (an input failed)"
+    touch "$state/judge_$name.failed"
+  done
+}
+
 # Run the sign-off command on one configuration, recorded
 judge() {
   signoff run "signoff/$1.toml" -j "$jobs" --record > "$logs/signoff_$1.log" 2>&1
@@ -107,20 +117,23 @@ judge nmp_rank &
       if waitfor top; then
         build eco_top_a build/eco_a/nmp_top/6_final.gds
         build eco_top_b eco-layout-b
-        waitfor eco_top_a && judge_after nmp_rank_eco_a nmp_top_eco_a &
-        waitfor eco_top_b && judge_after nmp_rank_eco_a nmp_top_eco_b &
+        { waitfor eco_top_a && judge_after nmp_rank_eco_a nmp_top_eco_a || skip_judge nmp_top_eco_a; } &
+        { waitfor eco_top_b && judge_after nmp_rank_eco_a nmp_top_eco_b || skip_judge nmp_top_eco_b; } &
       else
         note "ECO tops: not built (the base top failed)"
         skip eco_top_a eco_top_b
+        skip_judge nmp_top_eco_a nmp_top_eco_b
       fi
       wait
     else
       note "ECO revisions: not judged (a build failed)"
       skip eco_rank eco_top_a eco_top_b
+      skip_judge nmp_rank_eco_a nmp_top_eco_a nmp_top_eco_b
     fi
   else
     note "ECO revisions: not built (the partition failed)"
     skip eco_rank eco_top_a eco_top_b
+    skip_judge nmp_rank_eco_a nmp_top_eco_a nmp_top_eco_b
   fi
 ) &
 
@@ -129,9 +142,13 @@ if waitfor rank; then
   build top gds-top build/nmp_top/6_final.def build/nmp_top/parasitics/SS.spef
   if waitfor top; then
     judge_after nmp_rank nmp_top &
+  else
+    skip_judge nmp_top
   fi
+else
+  skip_judge nmp_top
 fi
-for check in scan-shift-rank scan-shift-top four-state-rank four-state-top timing-flat \
+for check in scan-shift-rank scan-shift-top four-state-rank four-state-top \
   vt-share-rank vt-share-top clock-figures-rank clock-figures-top m4-pads-top pick-loop-rank; do
   own "$check"
 done
@@ -144,13 +161,31 @@ else
 fi
 for revision in eco_a eco_b; do
   if waitfor "eco_top_${revision#eco_}"; then
-    for check in equivalence-top scan-shift-top four-state-top timing-flat vt-share-top clock-figures-top m4-pads-top; do
+    for check in equivalence-top scan-shift-top four-state-top vt-share-top clock-figures-top m4-pads-top; do
       own "$check" "$revision"
     done
   else
     note "$revision top's own checks: not run (its build failed)"
   fi
 done
+
+# Hand-off views of the three revisions
+if waitfor top && waitfor eco_top_a && waitfor eco_top_b; then
+  build handoff handoff-all
+else
+  note "hand-off views: not written (a build failed)"
+fi
+
+# Flat timing reads the netlists and parasitics that the sign-off runs
+# write, so it waits for the runs of its revision
+judged() {
+  while [ ! -e "$state/judge_$1.done" ] && [ ! -e "$state/judge_$1.failed" ]; do
+    sleep 20
+  done
+}
+judged nmp_top && own timing-flat
+judged nmp_top_eco_a && own timing-flat eco_a
+judged nmp_top_eco_b && own timing-flat eco_b
 wait
 
 echo

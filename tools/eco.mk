@@ -104,14 +104,6 @@ build/eco_$(1)/nmp_rank/views/nmp_rank_BC.lib: build/eco_$(1)/nmp_rank/views/vie
 	  VIEWS_SPEF=$(CURDIR)/build/eco_$(1)/nmp_rank/parasitics/$$(SIGNOFF_CORNER_$$(corner)).spef &&) true
 	cp $$(eco_$(1)_nmp_rank_RESULTS)/6_final.v build/eco_$(1)/nmp_rank/views/nmp_rank.v
 
-# Parasitics of an ECO revision of the top, extracted by sign-off
-build/eco_$(1)/nmp_top/parasitics/SS.spef: build/eco_$(1)/nmp_top/6_final.def
-	rm -rf build/eco_$(1)/nmp_top/parasitics build/eco_$(1)/nmp_top/parasitics_run
-	$(PINNED) signoff run signoff/nmp_top_eco_$(1).toml --only parasitics -j $(THREADS) --out build/eco_$(1)/nmp_top/parasitics_run \
-	  > build/eco_$(1)/nmp_top/parasitics.log 2>&1 || (tail -20 build/eco_$(1)/nmp_top/parasitics.log; exit 1)
-	mkdir -p $$(@D)
-	for corner in $(SIGNOFF_CORNERS); do cp build/eco_$(1)/nmp_top/parasitics_run/parasitics/$$$$corner.spef $$(@D)/ || exit 1; done
-
 # The top of ECO a: the base top with the new partition in all four places
 # The partition's new views ask more hold at some inputs, so the top's
 # ends that keep less than ECO_TOP_HOLD_MARGIN at the fast corner get a
@@ -140,4 +132,16 @@ build/eco_$(1)/nmp_top/6_final.gds: build/eco_$(1)/nmp_top/6_final.def
 
 .PHONY: eco-top-$(1)
 eco-top-$(1): build/eco_$(1)/nmp_top/6_final.gds
+endef
+
+# Parasitics of an ECO revision of the top, extracted by sign-off
+# $(1) is the revision letter. The own checks and the hand-off views read
+# them.
+define eco_top_parasitics
+build/eco_$(1)/nmp_top/parasitics/SS.spef: build/eco_$(1)/nmp_top/6_final.def
+	rm -rf build/eco_$(1)/nmp_top/parasitics build/eco_$(1)/nmp_top/parasitics_run
+	$(PINNED) signoff run signoff/nmp_top_eco_$(1).toml --only parasitics -j $(THREADS) --out build/eco_$(1)/nmp_top/parasitics_run \
+	  > build/eco_$(1)/nmp_top/parasitics.log 2>&1 || (tail -20 build/eco_$(1)/nmp_top/parasitics.log; exit 1)
+	mkdir -p $$(@D)
+	for corner in $(SIGNOFF_CORNERS); do cp build/eco_$(1)/nmp_top/parasitics_run/parasitics/$$$$corner.spef $$(@D)/ || exit 1; done
 endef

@@ -83,6 +83,8 @@ ECO_b_FINISH_ARGS = RANK_VIEWS=$(CURDIR)/build/eco_a/nmp_rank/views \
 $(eval $(call eco_layout,a,nmp_rank,$(nmp_rank_RESULTS)))
 $(eval $(call eco_views,a))
 $(eval $(call eco_layout,b,nmp_top,build/nmp_top/orfs/results/asap7/nmp_top/eco_a))
+$(eval $(call eco_top_parasitics,a))
+$(eval $(call eco_top_parasitics,b))
 
 .PHONY: help
 help:

@@ -81,6 +81,10 @@ judge() {
   fi
 }
 
+# Each build step makes every file that its sign-off configuration and
+# own checks read: the ECO revisions' synthesized netlists (files.synth,
+# and the equivalence check's hints) and the ECO tops' parasitics.
+
 # Run one own check, on the base or on a revision
 own() {
   local rev=${2:-base}
@@ -111,12 +115,12 @@ judge nmp_rank &
 (
   if waitfor rank; then
     build eco_designs eco-designs-a eco-designs-b
-    build eco_rank eco-layout-a eco-views-a
+    build eco_rank eco-layout-a eco-views-a build/eco_a/nmp_rank/synth/nmp_rank.v
     if waitfor eco_rank && waitfor eco_designs; then
       judge nmp_rank_eco_a &
       if waitfor top; then
-        build eco_top_a build/eco_a/nmp_top/6_final.gds
-        build eco_top_b eco-layout-b
+        build eco_top_a build/eco_a/nmp_top/6_final.gds build/eco_a/nmp_top/parasitics/SS.spef
+        build eco_top_b eco-layout-b build/eco_b/nmp_top/synth/nmp_top.v build/eco_b/nmp_top/parasitics/SS.spef
         { waitfor eco_top_a && judge_after nmp_rank_eco_a nmp_top_eco_a || skip_judge nmp_top_eco_a; } &
         { waitfor eco_top_b && judge_after nmp_rank_eco_a nmp_top_eco_b || skip_judge nmp_top_eco_b; } &
       else

@@ -107,6 +107,13 @@ judge_after() {
   judge "$config"
 }
 
+# Wait for a sign-off run to end, whatever its verdict
+judged_quiet() {
+  while [ ! -e "$state/judge_$1.done" ] && [ ! -e "$state/judge_$1.failed" ]; do
+    sleep 20
+  done
+}
+
 # The partition first: everything else reads it
 build rank gds-rank abstract-rank build/nmp_rank/6_final.def
 judge nmp_rank &
@@ -122,7 +129,10 @@ judge nmp_rank &
         build eco_top_a build/eco_a/nmp_top/6_final.gds build/eco_a/nmp_top/parasitics/SS.spef
         build eco_top_b eco-layout-b build/eco_b/nmp_top/synth/nmp_top.v build/eco_b/nmp_top/parasitics/SS.spef
         { waitfor eco_top_a && judge_after nmp_rank_eco_a nmp_top_eco_a || skip_judge nmp_top_eco_a; } &
-        { waitfor eco_top_b && judge_after nmp_rank_eco_a nmp_top_eco_b || skip_judge nmp_top_eco_b; } &
+        # At most two top runs at a time: three side by side (about 10 GB
+        # each, with their tools) ran the machine's 47 GB out.
+        { waitfor eco_top_b && judged_quiet nmp_top && judge_after nmp_rank_eco_a nmp_top_eco_b \
+          || skip_judge nmp_top_eco_b; } &
       else
         note "ECO tops: not built (the base top failed)"
         skip eco_top_a eco_top_b

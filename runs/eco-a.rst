@@ -1,5 +1,5 @@
 ECO a: starvation cap on the routed partition
-============================================
+=============================================
 
 .. default-role:: literal
 
@@ -135,7 +135,8 @@ hold there against 95.5 ps in the base view. `flow/scripts/eco_hold.tcl`
 (`make eco-top-a`) then buffers, on the base top, every end that keeps
 under 10 ps of hold at the fast corner by the flow's own timing, which
 reads 7 ps more than sign-off on that path, with every other cell held:
-10 buffers, 20 nets routed again with no marker, worst hold +11.0 ps
+10 buffers, 20 nets routed again with no marker (sign-off's frozen check
+counts 22 nets with new wiring), worst hold +11.0 ps
 (+4.6 ps before). The top's other wires stay as they are.
 
 Sign-off
@@ -208,3 +209,15 @@ What is not met or not checked
   router could not fit the patch between the wires that stayed.
 - 80 frozen cells change threshold, which moves no cell and no wire.
 - The new flops' hold and setup are judged by sign-off only.
+
+Release 1.0
+-----------
+
+In release 1.0's `make signoff` (commit 643eb57, `runs/release.rst`), the
+ECO a partition's whole run gave the same figures and SIGNOFF PASS (28
+passed), and the ECO a top's whole run said SIGNOFF OPEN on the throughput
+goal alone, which `signoff/pending` lists as the base's (28 passed; setup
++36.4 ps, hold +3.8 ps at FF; frozen: 10 cells added, 0 moved, 22 nets
+rerouted; drc, ir, levels, gatesim and mutants passed). eqcheck proved
+both levels EQUIVALENT again, and every own check passed (flat timing
++18.7 ps setup, +4.0 ps hold).

@@ -70,44 +70,46 @@ ERR clear: 5 differences).
 Sign-off
 --------
 
-The whole runs of `signoff/nmp_top_eco_a.toml` and
-`signoff/nmp_top_eco_b.toml` (with `--record`, five threads each) started
-while the ECO a partition's own run was under way, and that run empties
-its folder first. The ECO a top's run reached `power` and `ir` before the
-partition's run had ended and stopped them with an error ("there is no
-file build/signoff/nmp_rank_eco_a/report.json"); those two and `levels`,
-run alone afterwards, passed (power 4 of 4, IR 2 of 2, levels 1 of 1). The ECO b top's run reached them later, and
-they passed (IR 2 of 2, power 4 of 4). Of what had ended when this record
-was written, every other check passed on both tops, among them frozen,
-equiv, rtl, lvs, crossings, slack (36 of 36), electrical, clocks, and at
-the ECO a top gatesim (24 of 24) and mutants; drc, levels, goals and
-record were still running at the ECO b top. The ECO a top's run ended SIGNOFF FAIL
-on power, ir and levels alone (26 passed, drc among them; goals open on the
-throughput row). Their timing reports give, over every corner of the
-functional mode:
+The first whole runs of both tops (with `--record`, five threads each)
+started while the ECO a partition's own run was under way, and that run
+empties its folder first; the ECO a top's run ended SIGNOFF FAIL on power,
+ir and levels alone, each an error on the missing partition report.
+
+In release 1.0's `make signoff` (commit 643eb57, `runs/release.rst`) the
+ECO a top's run said SIGNOFF OPEN on the throughput goal alone. The ECO b
+top's run there was ended by the kernel at 13:18 UTC, when three top runs
+side by side used the machine's 47 GB, after 14 passed checks and with no
+verdict. Its rerun on the same build (`signoff run
+signoff/nmp_top_eco_b.toml -j 6 --record`, from 13:52 UTC) had passed
+placement, size, structure, grid, design, frozen, crossings, lvs,
+parasitics, electrical, slack (36 of 36) and corners when this record was
+written, and was still running; its timing reports give, over every corner
+of the functional mode:
 
 =============================== ============ ============ ============
 Figure                          Base top     ECO a top    ECO b top
 =============================== ============ ============ ============
-Setup                           +36.4 ps     +36.4 ps     +36.5 ps
-Hold                            +10.0 ps     +3.8 ps      +4.0 ps
+Setup (SS)                      +36.4 ps     +36.4 ps     +36.5 ps
+Hold (FF)                       +10.0 ps     +3.8 ps      +4.0 ps
+Sign-off verdict                OPEN (goal)  OPEN (goal)  none yet
 =============================== ============ ============ ============
 
 The first whole runs of both tops, on the base top's database, had failed
 only hold: by 0.03 ps at ECO a's top and by 2.2 ps on ECO b's own
 handshake path, which the hold buffers of both tops now cover.
 
-The project's own checks on both tops pass: scan shift of every chain,
-four-state, flat timing (setup +18.7 ps, hold +4.0 ps at the fast corner,
-for both), SLVT share, clock figures and the M4 check with the SRAMs'
-pins drawn.
+The project's own checks on both tops pass in the same `make signoff`:
+scan shift of every chain, four-state, eqcheck (EQUIVALENT), flat timing
+(setup +18.7 ps, hold +4.0 ps at the fast corner, for both; ECO b's read
+the rerun's netlist and parasitics), SLVT share, clock figures and the M4
+check with the SRAMs' pins drawn.
 
 What is not met or not checked
 ------------------------------
 
-- The tops are not signed off: the ECO a top's whole run was not
-  repeated after the partition's report existed, and the ECO b top's run
-  had not ended when this was written.
+- The ECO b top is not signed off: its release run was ended for lack of
+  memory, and its rerun had not ended when this was written. The ECO a
+  top is SIGNOFF OPEN on the throughput goal of `signoff/pending`.
 
 - The gate that drove `irq_enable[2]`'s old D input and the tie cell that
   held `err[2]` now drive nothing. They are left in place.

@@ -58,6 +58,7 @@ nmp_top_eco_a,gbps_per_lane,7.9525
 nmp_top_eco_a,hold_slack_ns,0.003769
 nmp_top_eco_a,max_delays_ns,0.952
 nmp_top_eco_a,period_ns,0.952
+nmp_top_eco_a,power_mw,577.396
 nmp_top_eco_a,setup_slack_ns,0.036355
 nmp_top_eco_a,synth_cells,34332
 nmp_top_eco_a,timed_endpoints,58470

@@ -81,7 +81,7 @@ pick into the window and bank table (`pair_older` to `hit`, `count_a`,
 `count_b`), which the new routes of every net lengthened; the swaps put 80
 cells on those paths onto faster thresholds.
 
-Equivalence: eqcheck proves the revision's netlist equal to the patched RTL
+Equivalence: the equivalence checker proves the revision's netlist equal to the patched RTL
 (`make equivalence-rank REV=eco_a`: EQUIVALENT, exit 0), and sign-off's
 `equiv` compares it with the synthesized patched RTL. Before layout,
 `scripts/eco_check.py` compared the patched netlist with that synthesis by
@@ -218,6 +218,6 @@ ECO a partition's whole run gave the same figures and SIGNOFF PASS (28
 passed), and the ECO a top's whole run said SIGNOFF OPEN on the throughput
 goal alone, which `signoff/pending` lists as the base's (28 passed; setup
 +36.4 ps, hold +3.8 ps at FF; frozen: 10 cells added, 0 moved, 22 nets
-rerouted; drc, ir, levels, gatesim and mutants passed). eqcheck proved
+rerouted; drc, ir, levels, gatesim and mutants passed). The equivalence checker proved
 both levels EQUIVALENT again, and every own check passed (flat timing
 +18.7 ps setup, +4.0 ps hold).

@@ -61,7 +61,7 @@ its extracted wires and ECO a's partition views): setup +28.6 ps, hold
 (+28.5 ps and +4.5 ps on the base top). The worst setup path is a frozen
 one in `reduce`; the new paths into `result_nonfinite` have more slack.
 
-Equivalence: eqcheck proves the revision's netlist equal to the patched RTL
+Equivalence: the equivalence checker proves the revision's netlist equal to the patched RTL
 (`make equivalence-top REV=eco_b`: EQUIVALENT, exit 0). Before layout,
 `scripts/eco_check.py` found 0 differences at four seeds with five runs
 each, and fails on a patch broken on purpose (a NAND made an AND on the
@@ -99,7 +99,7 @@ only hold: by 0.03 ps at ECO a's top and by 2.2 ps on ECO b's own
 handshake path, which the hold buffers of both tops now cover.
 
 The project's own checks on both tops pass in the same `make signoff`:
-scan shift of every chain, four-state, eqcheck (EQUIVALENT), flat timing
+scan shift of every chain, four-state, the equivalence checker (EQUIVALENT), flat timing
 (setup +18.7 ps, hold +4.0 ps at the fast corner, for both; ECO b's read
 the rerun's netlist and parasitics), SLVT share, clock figures and the M4
 check with the SRAMs' pins drawn.

@@ -109,8 +109,8 @@ Own checks
 Every own check that ran passed: on the base, scan shift, four-state,
 SLVT share, clock figures (both levels), the M4 check, the pick loop and
 flat timing (setup +18.8 ps at SS, hold +3.4 ps at FF, every mode and
-corner, 0 failing ends); on ECO a, the same plus eqcheck at both levels
-(EQUIVALENT); on ECO b, the same at the top, with eqcheck EQUIVALENT.
+corner, 0 failing ends); on ECO a, the same plus the equivalence checker at both levels
+(EQUIVALENT); on ECO b, the same at the top, with the equivalence checker saying EQUIVALENT.
 The ECO b flat timing read the netlist and parasitics of that rerun, which
 had written them by then. `make signoff` ended at 14:25 UTC with exit
 status 2 (3 h 12 min), failing only on the missing ECO b top verdict.

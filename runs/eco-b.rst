@@ -82,7 +82,8 @@ side by side used the machine's 47 GB, after 14 passed checks and with no
 verdict. Its rerun on the same build (`signoff run
 signoff/nmp_top_eco_b.toml -j 6 --record`, from 13:52 UTC) had passed
 placement, size, structure, grid, design, frozen, crossings, lvs,
-parasitics, electrical, slack (36 of 36) and corners when this record was
+parasitics, electrical, slack (36 of 36), corners, exceptions,
+constrained, clocks, sdc, rtl and equiv by 15:08 UTC, when this record was
 written, and was still running; its timing reports give, over every corner
 of the functional mode:
 

@@ -97,8 +97,8 @@ process had been given the highest OOM score of the three, so that the
 base top's run would be the last one ended). Its log stops after 14
 passed checks with no verdict, so `make signoff` counts it as a failed
 run. Its rerun on the same build (`signoff run signoff/nmp_top_eco_b.toml
--j 6 --record`, from 13:52 UTC) had passed 12 checks when this record was
-written, slack among them (setup +36.5 ps at SS, hold +4.0 ps at FF by
+-j 6 --record`, from 13:52 UTC) had passed 18 checks by 15:08 UTC, when
+this record was written, slack among them (setup +36.5 ps at SS, hold +4.0 ps at FF by
 its timing reports), and was still running.
 `scripts/signoff.sh` now starts the ECO b top's run only after the base
 top's has ended, so that at most two top runs go side by side.

@@ -2,15 +2,18 @@
 
 .DEFAULT_GOAL := help
 
-# Revision that the own checks read: base, eco_a or eco_b
+# Revision that the own checks read: base, eco_a, eco_b, or eco_a_held
+# (the trial layout of ECO a routed between the base's held wires)
 # ECO a changes only the partition and ECO b only the top, so each level
 # is read from the last revision that changed it. The design files of an
-# ECO revision name its patched sources (make eco-designs-a, eco-designs-b).
+# ECO revision name its patched sources (make eco-designs-a, eco-designs-b);
+# eco_a_held has ECO a's.
 REV ?= base
-ifeq ($(filter base eco_a eco_b,$(REV)),)
-$(error REV is "$(REV)", not base, eco_a or eco_b)
+ifeq ($(filter base eco_a eco_b eco_a_held,$(REV)),)
+$(error REV is "$(REV)", not base, eco_a, eco_b or eco_a_held)
 endif
-nmp_rank_REV := $(if $(filter base,$(REV)),base,eco_a)
+nmp_rank_REV := $(if $(filter base,$(REV)),base,$(if $(filter eco_a_held,$(REV)),eco_a_held,eco_a))
+REV_DESIGNS := build/$(patsubst eco_a_held,eco_a,$(REV))/designs
 nmp_top_REV := $(REV)
 REV_OUT := $(if $(filter base,$(REV)),build,build/$(REV))
 
@@ -18,7 +21,7 @@ REV_OUT := $(if $(filter base,$(REV)),build,build/$(REV))
 define level_revision
 $(1)_REV_BUILD := $$(if $$(filter base,$$($(1)_REV)),build/$(1),build/$$($(1)_REV)/$(1))
 $(1)_REV_RESULTS := build/$(1)/orfs/results/asap7/$(1)/$$($(1)_REV)
-$(1)_REV_DESIGN := $$(if $$(filter base,$(REV)),designs/$(1).json,build/$(REV)/designs/$(1).json)
+$(1)_REV_DESIGN := $$(if $$(filter base,$(REV)),designs/$(1).json,$(REV_DESIGNS)/$(1).json)
 $(1)_REV_SIGNOFF := build/signoff/$(1)$$(if $$(filter base,$(2)),,_$(2))
 endef
 $(eval $(call level_revision,nmp_rank,$(nmp_rank_REV)))
@@ -27,7 +30,7 @@ $(eval $(call level_revision,nmp_top,$(REV)))
 # Final GDS of the top, and the settings that point the layout tool at a
 # revision's database. The top of ECO a keeps the base's database, with
 # the partition's new GDS merged in.
-nmp_top_REV_GDS := $(if $(filter eco_a,$(REV)),build/eco_a/nmp_top/6_final.gds,$(nmp_top_REV_RESULTS)/6_final.gds)
+nmp_top_REV_GDS := $(if $(filter eco_a eco_a_held,$(REV)),build/$(REV)/nmp_top/6_final.gds,$(nmp_top_REV_RESULTS)/6_final.gds)
 nmp_rank_REV_FLOW := $(if $(filter base,$(REV)),,FLOW_VARIANT=$(nmp_rank_REV))
 nmp_top_REV_FLOW := $(if $(filter base,$(REV)),,FLOW_VARIANT=$(nmp_top_REV) RANK_VIEWS=$(CURDIR)/$(nmp_rank_REV_BUILD)/views)
 
@@ -85,6 +88,9 @@ $(eval $(call eco_views,a))
 $(eval $(call eco_layout,b,nmp_top,build/nmp_top/orfs/results/asap7/nmp_top/eco_a))
 $(eval $(call eco_top_parasitics,a))
 $(eval $(call eco_top_parasitics,b))
+# ECO a routed between the base's held wires (a trial; tools/eco.mk)
+$(eval $(call eco_views,a_held))
+$(eval $(call eco_top_parasitics,a_held))
 
 .PHONY: help
 help:

@@ -234,6 +234,16 @@ foreach inst $added {
 }
 puts "eco: new cells moved [format %.1f [expr {$moved / 1000.0 / max(1, [llength $added])}]] um on average in legalization"
 
+# Or stop here for a route between the base's held wires
+# The placed revision goes to scripts/eco_hold_wires.py and
+# flow/scripts/eco_held_route.tcl, which route only the patch's nets and
+# the nets whose wires cross a new cell (the held-wire route).
+if {[env_var_exists_and_non_empty ECO_HELD_DEF_OUT]} {
+  write_def $::env(ECO_HELD_DEF_OUT)
+  puts "eco: placed revision written for the held-wire route"
+  exit
+}
+
 # Free the wires around the patch too, where asked
 # In a crowded spot the router could not fit the patch's nets between the
 # wires that stayed. ECO_REGION_MARGIN (um) takes the wires off every

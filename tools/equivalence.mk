@@ -30,6 +30,8 @@ eq_list = [$(subst $() ,$(,) ,$(foreach item,$(1),'$(item)'))]
 define level_eqcheck
 $(2)_EQ_DIR := $(REV_OUT)/$(2)/eqcheck
 $(2)_EQ_RESULTS := $$($(2)_REV_RESULTS)
+# The held-wire trial of ECO a has ECO a's synthesis, and its stages
+$(2)_EQ_HINTS := $$(patsubst build/eco_a_held/%,build/eco_a/%,$$($(2)_REV_BUILD))/synth/stages
 $(2)_EQ_STAGES := $$(if $$(filter base,$$($(2)_REV)),5_route.odb 4_cts.odb 3_place.odb,6_final.odb)
 $(2)_EQ_DATABASE := $$(firstword $$(wildcard $$(addprefix $$($(2)_EQ_RESULTS)/,$$($(2)_EQ_STAGES))))
 $(2)_EQ_RTL := $$(call eq_field,$$($(2)_REV_DESIGN),*design["files"])
@@ -78,7 +80,7 @@ equivalence-$(1):
 	  echo "reset: {$$($(2)_EQ_RESETS)}"; \
 	  echo "reset_cycles: 8"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  $$(if $$(wildcard $$($(2)_REV_BUILD)/synth/stages),echo "hints: ['$$(realpath $$($(2)_REV_BUILD)/synth/stages)']";) \
+	  $$(if $$(wildcard $$($(2)_EQ_HINTS)),echo "hints: ['$$(realpath $$($(2)_EQ_HINTS))']";) \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	  echo "budget_wall_s: $(EQ_WALL)"; \

@@ -221,3 +221,96 @@ goal alone, which `signoff/pending` lists as the base's (28 passed; setup
 rerouted; drc, ir, levels, gatesim and mutants passed). The equivalence checker proved
 both levels EQUIVALENT again, and every own check passed (flat timing
 +18.7 ps setup, +4.0 ps hold).
+
+Held-wire route (trial)
+-----------------------
+
+A second layout of ECO a keeps the base's wiring on every net that the
+patch does not touch, and so meets "route incrementally and keep every
+untouched wire" but for the nets that cross a new cell. It is a trial:
+`make signoff` still builds and signs off the layout above, and release
+1.0 ships that one. Scripts of commit c4f5f61 (`make eco-held-a`,
+`tools/eco.mk`), four threads:
+
+1. `flow/scripts/eco_apply.tcl` places and repairs the patch as for ECO a
+   (235 cells and 14 buffers, 0.9 um average legalization move) and, with
+   `ECO_HELD_DEF_OUT`, writes the placed revision before any wire is
+   taken off.
+2. `scripts/eco_hold_wires.py hold` compares each net's pins with the
+   base's. A net with the same pins keeps the base's wiring, written as
+   special wiring, which the router takes as fixed (it moves the wires of
+   regular nets beside the ones it routes, whatever their wire type). A
+   net with new pins, and a net whose M1 or M2 wires lie over a new cell,
+   is left unrouted: 62,185 nets held, 936 to route (409 of them only
+   because their wires cross a new cell).
+3. `flow/scripts/eco_held_route.tcl`, in a session read from that DEF,
+   routes the 936 nets: 129 router markers after the first call (20 s),
+   0 after the second (17 s); no antenna violation.
+4. `eco_hold_wires.py splice` writes the revision with the base's wiring,
+   as it was, on the held nets and the router's on the rest, and
+   `flow/scripts/eco_held_finish.tcl` reads it, checks that every net of
+   two pins or more has wiring, fills and saves the fill stage; the flow's
+   final stages write the GDS.
+5. `flow/scripts/eco_repair.tcl` swaps thresholds, as for ECO a: the
+   flow's worst setup slack went from -104.8 ps to +3.1 ps with 236 swaps.
+
+A first attempt held every net whose pins were unchanged, on the
+placement of the ECO a layout above (650 nets to route): the router
+stopped at once, since 24 pins of new cells had no access point under the
+held wires (DRT-0073). Freeing the nets whose M1 or M2 wires cross a new
+cell (`--free-layers M1,M2`) cured it. The finish step's wiring check was seen to fail on a bad
+input: given the held DEF, in which the 936 nets have no wiring, it
+stopped with "900 nets have no wiring" (the rest have one pin).
+Rebuilt from the committed scripts, the trial's final DEF is byte for
+byte the one that sign-off judged (SHA-256 equal).
+
+The loss before the swaps is on the frozen nets that the patch taps,
+routed around held wires: `_009451_` (`u_sched.u_window.pair_older[46]`,
+12 loads) is 41.7 um long, against 26.4 um in ECO a with every wire new
+and 11.6 um in the base, and its flop's output slew is 247 ps. A repair
+of the patch at placement with a 40 ps setup margin changed nothing: every
+cell but the patch's is held there.
+
+Sign-off of the trial partition (`signoff run signoff/nmp_rank_eco_a_held.toml
+-j 3 --record`, 16:01 to 17:57 UTC on 2026-12-25, beside release 1.0's
+runs) says SIGNOFF PASS, 29 passed:
+
+=============================== =========== =========== ===============
+Figure                          Base        ECO a       Held-wire trial
+=============================== =========== =========== ===============
+Cells added, moved              --          278, 0      249, 0
+Cells resized (threshold)       --          80          232
+Nets rerouted (frozen check)    --          26,468      869
+Setup at SS                     +19.4 ps    +18.9 ps    +19.4 ps
+Hold (worst, FF)                +12.5 ps    +8.8 ps     +12.2 ps
+Clock latency (SS)              311.0 ps    324.7 ps    311.3 ps
+Static IR drop                  0.345%      0.345%      0.345%
+Mutants (all, control)          100%, 100%  100%, 100%  100%, 100%
+=============================== =========== =========== ===============
+
+::
+
+    PASS  frozen       7 of 7 items passed, 147 s
+    PASS  lvs          7 of 7 items passed, 207 s
+    PASS  equiv        6 of 6 items passed, 353 s
+    PASS  slack        36 of 36 items passed, 1616 s
+    PASS  routing      6 of 6 items passed, 5335 s
+    PASS  drc          3 of 3 items passed, 6885 s
+    PASS  mutants      2 of 2 items passed, 6946 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS nmp_rank_eco_a_held: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's own checks on the trial partition (`REV=eco_a_held`, the
+same day): the equivalence checker says EQUIVALENT against the patched
+RTL, scan shift passes on all 16 chains (chain 3 of 649 flops), four-state
+passes, SLVT share 3.79%, the clock figures are written, and the pick loop
+holds +31.7 ps. A first run of the equivalence check without ECO a's
+synthesis stages as hints had not ended after 19 minutes and was stopped
+(so it failed); the hints are now taken (`tools/equivalence.mk`).
+
+The trial's top (`make eco-top-a_held`) puts the trial partition's views
+into the base top, as for ECO a: `flow/scripts/eco_hold.tcl` added 8 hold
+buffers (16 nets routed, 0 router markers), and the flow's worst hold at
+the fast corner went from +4.6 ps to +11.0 ps. Its own checks passed:
+equivalence EQUIVALENT, scan shift of all 17 chains, four-state, SLVT
+share 7.25%, clock figures, and M4 widths away from the SRAM pins.

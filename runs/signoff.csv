@@ -29,6 +29,21 @@ nmp_rank_eco_a,setup_slack_ns,0.01894
 nmp_rank_eco_a,synth_cells,46977
 nmp_rank_eco_a,timed_endpoints,43980
 nmp_rank_eco_a,wire_length_um,375937
+nmp_rank_eco_a_held,bench_lanes,16
+nmp_rank_eco_a_held,bench_module_gbps,127.24
+nmp_rank_eco_a_held,bench_module_gbps_avg,117.21
+nmp_rank_eco_a_held,cell_area_um2,8771.79
+nmp_rank_eco_a_held,core_area_um2,20603.3
+nmp_rank_eco_a_held,die_area_um2,21228.5
+nmp_rank_eco_a_held,excepted_endpoints,0
+nmp_rank_eco_a_held,exceptions,4
+nmp_rank_eco_a_held,hold_slack_ns,0.012208
+nmp_rank_eco_a_held,period_ns,0.952
+nmp_rank_eco_a_held,power_mw,126.299
+nmp_rank_eco_a_held,setup_slack_ns,0.019424
+nmp_rank_eco_a_held,synth_cells,46977
+nmp_rank_eco_a_held,timed_endpoints,43980
+nmp_rank_eco_a_held,wire_length_um,375379
 nmp_top,bench_lanes,16
 nmp_top,bench_module_gbps,127.24
 nmp_top,bench_module_gbps_avg,117.24

@@ -45,10 +45,14 @@ ECO a, threshold swaps         7721fc7  routed    +10.1    0        +8.9     non
 ECO b, its nets only           7721fc7  routed    +28.6    0        +1.6     none       0          67.3%, 53,271
 ECO a top, hold buffers        499f8cd  routed    +28.5    0        +11.0    none       0          67.3%, 53,232
 ECO b on the ECO a top         499f8cd  routed    +28.6    0        +10.9    none       0          67.3%, 53,283
-release, partition             643eb57  sign-off  +19.4    0        +12.5    n/a        0          65.2%, 60,308
-release, top                   643eb57  sign-off  +36.4    0        +10.0    n/a        0          67.6%, 53,222
-release, ECO a partition       643eb57  sign-off  +18.9    0        +8.8     n/a        0          65.4%, 60,586
-release, ECO a top             643eb57  sign-off  +36.4    0        +3.8     n/a        0          67.6%, 53,232
+release, partition             de3c53d  sign-off  +19.4    0        +12.5    n/a        0          65.2%, 60,308
+release, top                   de3c53d  sign-off  +36.4    0        +10.0    n/a        0          67.6%, 53,222
+release, ECO a partition       de3c53d  sign-off  +18.9    0        +8.8     n/a        0          65.4%, 60,586
+release, ECO a top             de3c53d  sign-off  +36.4    0        +3.8     n/a        0          67.6%, 53,232
+release, ECO b top             de3c53d  sign-off  +36.5    0        +4.0     n/a        0          67.6%, 53,283
+ECO a held wires, routed       c4f5f61  routed    -104.8   n/a      n/a      none       0          n/a
+ECO a held wires, swaps        c4f5f61  routed    +3.1     n/a      n/a      none       0          n/a
+ECO a held wires, partition    c4f5f61  sign-off  +19.4    0        +12.2    n/a        0          65.3%, 60,557
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -80,8 +84,11 @@ Records:
 - `eco-a.rst` and `eco-b.rst`: the two ECOs on the routed bases, their
   routing attempts, instances, timing, equivalence and sign-off.
 - `release.rst`: release 1.0, one `make signoff` from a clean checkout
-  of commit 643eb57: five sign-off runs, every own check and the hand-off
-  views, with the two earlier attempts that the script's faults stopped.
+  of commit de3c53d: five sign-off runs, every own check and the hand-off
+  views, with the three earlier attempts (two stopped by the script's
+  faults, one that lost the ECO b top's run for lack of memory).
+- `eco-a.rst`, "Held-wire route (trial)": ECO a routed with the base's
+  wiring held on every untouched net, signed off at the partition.
 
 The cap trial's slack is the pick loop's alone (paths from the ready
 registers), with ideal clocks. The settled-window workload gave 127.24 GB/s

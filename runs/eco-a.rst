@@ -213,7 +213,8 @@ What is not met or not checked
 Release 1.0
 -----------
 
-In release 1.0's `make signoff` (commit 643eb57, `runs/release.rst`), the
+In release 1.0's `make signoff` (commit de3c53d, `runs/release.rst`, and
+equally in the earlier release run at 643eb57), the
 ECO a partition's whole run gave the same figures and SIGNOFF PASS (28
 passed), and the ECO a top's whole run said SIGNOFF OPEN on the throughput
 goal alone, which `signoff/pending` lists as the base's (28 passed; setup

@@ -52,7 +52,8 @@ Figure                           ECO b
 ================================ ==========
 Cells added                      51 (42 patch, 3 chain inverters, 6 buffers)
 Cells moved                      0
-Nets routed again                134
+Nets routed again                134 (sign-off's frozen check: 150
+                                 nets with changed wiring)
 ================================ ==========
 
 The flow's own timing of the top (slow corner setup, fast corner hold, on
@@ -75,25 +76,39 @@ started while the ECO a partition's own run was under way, and that run
 empties its folder first; the ECO a top's run ended SIGNOFF FAIL on power,
 ir and levels alone, each an error on the missing partition report.
 
-In release 1.0's `make signoff` (commit 643eb57, `runs/release.rst`) the
-ECO a top's run said SIGNOFF OPEN on the throughput goal alone. The ECO b
-top's run there was ended by the kernel at 13:18 UTC, when three top runs
-side by side used the machine's 47 GB, after 14 passed checks and with no
-verdict. Its rerun on the same build (`signoff run
-signoff/nmp_top_eco_b.toml -j 6 --record`, from 13:52 UTC) had passed
-placement, size, structure, grid, design, frozen, crossings, lvs,
-parasitics, electrical, slack (36 of 36), corners, exceptions,
-constrained, clocks, sdc, rtl and equiv by 15:08 UTC, when this record was
-written, and was still running; its timing reports give, over every corner
-of the functional mode:
+In release 1.0's `make signoff` (commit de3c53d, `runs/release.rst`),
+from a clean checkout, the ECO b top's whole run (18:05 to 19:59 UTC on
+2026-12-25, started once the base top's run had ended) says SIGNOFF OPEN
+on the throughput goal alone, 28 checks passed, drc, equiv, ir, levels,
+gatesim and mutants among them (an earlier release run, at commit
+643eb57, lost this run when three top runs side by side ran the machine's
+memory out). Over every corner of the functional mode:
 
 =============================== ============ ============ ============
 Figure                          Base top     ECO a top    ECO b top
 =============================== ============ ============ ============
 Setup (SS)                      +36.4 ps     +36.4 ps     +36.5 ps
 Hold (FF)                       +10.0 ps     +3.8 ps      +4.0 ps
-Sign-off verdict                OPEN (goal)  OPEN (goal)  none yet
+Cells added, moved              --           10, 0        51, 0
+Nets rerouted (frozen check)    --           22           150
+Sign-off verdict                OPEN (goal)  OPEN (goal)  OPEN (goal)
 =============================== ============ ============ ============
+
+From `build/logs/signoff_nmp_top_eco_b.log` of that run::
+
+    PASS  frozen       7 of 7 items passed, 186 s
+    PASS  slack        36 of 36 items passed, 444 s
+    PASS  equiv        6 of 6 items passed, 3191 s
+    PASS  ir           2 of 2 items passed, 4088 s
+    PASS  mutants      2 of 2 items passed, 6167 s
+    PASS  drc          3 of 3 items passed, 6807 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail gbps_per_lane: 7.9525 (at least 8.375) [open: the same miss as nmp_top's row ...]
+    SIGNOFF OPEN nmp_top_eco_b (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
+
+The frozen check counts 150 nets with changed wiring where the script
+freed 134: the router also moved the wires of 16 nets beside them.
 
 The first whole runs of both tops, on the base top's database, had failed
 only hold: by 0.03 ps at ECO a's top and by 2.2 ps on ECO b's own
@@ -101,16 +116,17 @@ handshake path, which the hold buffers of both tops now cover.
 
 The project's own checks on both tops pass in the same `make signoff`:
 scan shift of every chain, four-state, the equivalence checker (EQUIVALENT), flat timing
-(setup +18.7 ps, hold +4.0 ps at the fast corner, for both; ECO b's read
-the rerun's netlist and parasitics), SLVT share, clock figures and the M4
+(setup +18.7 ps, hold +4.0 ps at the fast corner, for both), SLVT share, clock figures and the M4
 check with the SRAMs' pins drawn.
 
 What is not met or not checked
 ------------------------------
 
-- The ECO b top is not signed off: its release run was ended for lack of
-  memory, and its rerun had not ended when this was written. The ECO a
-  top is SIGNOFF OPEN on the throughput goal of `signoff/pending`.
+- The ECO b top is not signed off: like the base and ECO a tops, it says
+  SIGNOFF OPEN on the throughput goal of `signoff/pending`, with every
+  other check passed.
+- 16 nets that the patch does not touch got new wiring from the router
+  (150 rerouted by the frozen check, 134 freed by the script).
 
 - The gate that drove `irq_enable[2]`'s old D input and the tie cell that
   held `err[2]` now drive nothing. They are left in place.

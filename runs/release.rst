@@ -6,24 +6,28 @@ Release 1.0: make signoff from a clean checkout
 `make signoff` builds the base and both ECO revisions from the sources,
 runs the sign-off command on the five configurations with `--record`, and
 runs every own check (`scripts/signoff.sh`). This record is its run at
-commit 643eb57: a fresh clone in an empty folder, `build/` linked to an
-empty folder, `SIGNOFF_JOBS=6 make signoff`, started at 11:13 UTC.
+commit de3c53d, release 1.0: a fresh clone in an empty folder, `build/`
+linked to an empty folder, `SIGNOFF_JOBS=6 make signoff`, from 15:36 to
+20:01 UTC on 2026-12-25, with at most two top sign-off runs side by side.
+An earlier run at commit 643eb57 lost the ECO b top's verdict (see the
+last section); between the two commits only `scripts/signoff.sh` (the
+two-run limit) and documents changed.
 
 Builds
 ------
 
 Every build step passed; from the first synthesis to the last ECO top took
-22 minutes (layout steps at 8 threads on cores 0 to 7, ECO steps at 4 on
-cores 0 to 3). The five final DEFs and both partitions' fast views are
-byte for byte those of the working build from which the earlier figures
-came (SHA-256 equal), so the layouts of commit 6ac7625 and the ECO layouts
-of commit 7721fc7 rebuild exactly from the committed files.
+20 minutes (15:36 to 15:56; layout steps at 8 threads on cores 0 to 7, ECO
+steps at 4 on cores 0 to 3), and the hand-off views stood at 16:01. The
+five final DEFs are byte for byte those of the working build and of the
+run at 643eb57 (SHA-256 equal), so the layouts of commit 6ac7625 and the
+ECO layouts of commit 7721fc7 rebuild exactly from the committed files.
 
 Sign-off runs
 -------------
 
 ================= ============== ========== ========= ========================
-Configuration     Verdict        Setup (SS) Hold      Other figures
+Configuration     Verdict        Setup (SS) Hold (FF) Other figures
 ================= ============== ========== ========= ========================
 `nmp_rank`        SIGNOFF PASS   +19.4 ps   +12.5 ps  IR 0.345%, clock slew
                   (27 passed)                         54.9 ps, mutants 30/30
@@ -38,86 +42,98 @@ Configuration     Verdict        Setup (SS) Hold      Other figures
 `nmp_top_eco_a`   SIGNOFF OPEN   +36.4 ps   +3.8 ps   10 added, 0 moved, 22
                   (28 passed,                         nets rerouted, drc 0
                   goals open)
-`nmp_top_eco_b`   ended by the   n/a        n/a       see below
-                  kernel
+`nmp_top_eco_b`   SIGNOFF OPEN   +36.5 ps   +4.0 ps   51 added, 0 moved, 150
+                  (28 passed,                         nets rerouted, drc 0
+                  goals open)
 ================= ============== ========== ========= ========================
 
-The partition's run is its first whole run with its own bench
-(`tb/rank`) as an extra bench; it passed every check, and the mutant
-figures are 100% and 100% with that bench, 96.7% and 95.0% by the
-design's bench alone (the sign-off command's note: the design's own bench
-is what binds at a release). The top's only open item is the throughput
-goal of `signoff/pending` (`gbps_per_lane` 7.9525 against 8.375).
+Each open item is the throughput goal of `signoff/pending`
+(`gbps_per_lane` 7.9525 against 8.375, 127.24 GB/s at 16 lanes), the
+same at the base and both ECO revisions; nothing else failed. The figures
+equal those of the run at 643eb57 wherever both have them. The
+partition's mutant figures include its own bench (`tb/rank`); by the
+design's bench alone they are 96.7% and 95.0%.
 
-Partition, from `build/logs/signoff_nmp_rank.log`::
+Partition, from `build/logs/signoff_nmp_rank.log` (62 minutes)::
 
-    PASS  slack        36 of 36 items passed, 461 s
-    PASS  bench        15 of 15 items passed, 2838 s
-    PASS  drc          3 of 3 items passed, 3797 s
-    PASS  mutants      2 of 2 items passed, 3911 s
+    PASS  slack        36 of 36 items passed, 2196 s
+    PASS  bench        15 of 15 items passed, 2289 s
+    PASS  ir           2 of 2 items passed, 2820 s
+    PASS  drc          3 of 3 items passed, 3316 s
+    PASS  mutants      2 of 2 items passed, 3703 s
     PASS  goals        1 of 1 items passed, 0 s
     SIGNOFF PASS nmp_rank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Top, from `build/logs/signoff_nmp_top.log` (96 minutes)::
+ECO a partition, from `build/logs/signoff_nmp_rank_eco_a.log`::
 
-    PASS  slack        36 of 36 items passed, 2005 s
-    PASS  ir           2 of 2 items passed, 3057 s
-    PASS  mutants      2 of 2 items passed, 4867 s
-    PASS  drc          3 of 3 items passed, 5765 s
+    PASS  frozen       7 of 7 items passed, 155 s
+    PASS  slack        36 of 36 items passed, 330 s
+    PASS  drc          3 of 3 items passed, 3936 s
+    PASS  mutants      2 of 2 items passed, 4032 s
+    PASS  ir           2 of 2 items passed, 4125 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS nmp_rank_eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Top, from `build/logs/signoff_nmp_top.log` (16:42 to 18:05)::
+
+    PASS  slack        36 of 36 items passed, 634 s
+    PASS  ir           2 of 2 items passed, 3509 s
+    PASS  mutants      2 of 2 items passed, 4143 s
+    PASS  drc          3 of 3 items passed, 4943 s
     PASS  levels       1 of 1 items passed, 0 s
     OPEN  goals        1 of 2 items passed, 0 s
             fail gbps_per_lane: 7.9525 (at least 8.375) [open: 127.24 GB/s at 16 lanes ...]
     SIGNOFF OPEN nmp_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-ECO a partition, from `build/logs/signoff_nmp_rank_eco_a.log`::
+ECO a top, from `build/logs/signoff_nmp_top_eco_a.log` (16:54 to 18:28)::
 
-    PASS  frozen       7 of 7 items passed, 154 s
-    PASS  slack        36 of 36 items passed, 313 s
-    PASS  drc          3 of 3 items passed, 4262 s
-    PASS  goals        3 of 3 items passed, 0 s
-    SIGNOFF PASS nmp_rank_eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-
-ECO a top, from `build/logs/signoff_nmp_top_eco_a.log` (105 minutes)::
-
-    PASS  frozen       6 of 6 items passed, 251 s
-    PASS  slack        36 of 36 items passed, 304 s
-    PASS  mutants      2 of 2 items passed, 5548 s
-    PASS  drc          3 of 3 items passed, 6282 s
+    PASS  frozen       6 of 6 items passed, 189 s
+    PASS  slack        36 of 36 items passed, 1315 s
+    PASS  mutants      2 of 2 items passed, 4866 s
+    PASS  drc          3 of 3 items passed, 5577 s
     PASS  levels       1 of 1 items passed, 0 s
     OPEN  goals        3 of 4 items passed, 0 s
             fail gbps_per_lane: 7.9525 (at least 8.375) [open: the same miss as nmp_top's row ...]
     SIGNOFF OPEN nmp_top_eco_a (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
 
-The ECO b top
--------------
+ECO b top, from `build/logs/signoff_nmp_top_eco_b.log` (18:05 to 19:59), started once
+the base top's run had ended::
 
-The three top runs went side by side at six cores each, and the machine's
-47 GB ran out at 13:18 UTC: the kernel ended the ECO b top's run (its
-process had been given the highest OOM score of the three, so that the
-base top's run would be the last one ended). Its log stops after 14
-passed checks with no verdict, so `make signoff` counts it as a failed
-run. Its rerun on the same build (`signoff run signoff/nmp_top_eco_b.toml
--j 6 --record`, from 13:52 UTC) had passed 18 checks by 15:08 UTC, when
-this record was written, slack among them (setup +36.5 ps at SS, hold +4.0 ps at FF by
-its timing reports), and was still running.
-`scripts/signoff.sh` now starts the ECO b top's run only after the base
-top's has ended, so that at most two top runs go side by side.
+    PASS  frozen       7 of 7 items passed, 186 s
+    PASS  slack        36 of 36 items passed, 444 s
+    PASS  equiv        6 of 6 items passed, 3191 s
+    PASS  ir           2 of 2 items passed, 4088 s
+    PASS  mutants      2 of 2 items passed, 6167 s
+    PASS  drc          3 of 3 items passed, 6807 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail gbps_per_lane: 7.9525 (at least 8.375) [open: the same miss as nmp_top's row ...]
+    SIGNOFF OPEN nmp_top_eco_b (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
 
 Own checks
 ----------
 
-Every own check that ran passed: on the base, scan shift, four-state,
-SLVT share, clock figures (both levels), the M4 check, the pick loop and
-flat timing (setup +18.8 ps at SS, hold +3.4 ps at FF, every mode and
-corner, 0 failing ends); on ECO a, the same plus the equivalence checker at both levels
-(EQUIVALENT); on ECO b, the same at the top, with the equivalence checker saying EQUIVALENT.
-The ECO b flat timing read the netlist and parasitics of that rerun, which
-had written them by then. `make signoff` ended at 14:25 UTC with exit
-status 2 (3 h 12 min), failing only on the missing ECO b top verdict.
+All 39 own checks passed (`build/logs/signoff_state/results`): on the
+base, scan shift, four-state, SLVT share and clock figures at both levels,
+the M4 check, the pick loop and flat timing; on ECO a, the same plus the
+equivalence checker at both levels (EQUIVALENT); on ECO b, the same at the
+top, the equivalence checker saying EQUIVALENT. Flat timing, every mode and
+corner with 0 failing ends:
+
+========== =============== ===============
+Revision   Setup (SS)      Hold (FF)
+========== =============== ===============
+Base       +18.8 ps        +3.4 ps
+ECO a      +18.7 ps        +4.0 ps
+ECO b      +18.7 ps        +4.0 ps
+========== =============== ===============
+
+`make signoff` ended at 20:01 UTC with exit status 2 (4 h 24 min): its
+script passes only on five SIGNOFF PASS verdicts, and the three tops say
+SIGNOFF OPEN on the throughput goal.
 
 The lock check of each run says not applicable in the clone, which has no
-lock folder beside it; `signoff lock` in the working tree says LOCK PASS
-(0 of 2 locked files missing or changed).
+lock folder beside it; `signoff lock` in the working tree says LOCK PASS.
 
 Hand-off
 --------
@@ -129,8 +145,7 @@ both levels) and their list.
 Earlier attempts at this run
 ----------------------------
 
-Two clean-checkout runs before this one did not finish, both from faults
-of the script, not of the design:
+Three clean-checkout runs before this one did not give all five verdicts:
 
 - Commit 52218e6 started the top's flat timing before the top's sign-off
   run had written the netlist it reads (`flat_timing: FAIL missing input
@@ -142,3 +157,12 @@ of the script, not of the design:
   (INCONCLUSIVE after 2,003 s, where it took a minute with them), and the
   ECO tops' clock figures found no parasitics. It was stopped after
   74 minutes, and commit 643eb57 builds those files.
+- Commit 643eb57 (11:13 to 14:25 UTC) gave the same four verdicts and
+  figures as above and passed every own check, but ran the three top runs
+  side by side at six cores each, and the machine's 47 GB ran out at
+  13:18 UTC: the kernel ended the ECO b top's run (given the highest OOM
+  score, so that the base top's run would go on) after 14 passed checks,
+  with no verdict. A rerun of it on that build was lost when the session
+  ended. Commit 247804e then limited `make signoff` to two top runs at a
+  time; in this run the machine's used memory peaked at 39.5 GB (17:06 UTC,
+  two top runs and a trial's partition run side by side).

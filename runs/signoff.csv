@@ -78,3 +78,20 @@ nmp_top_eco_a,setup_slack_ns,0.036355
 nmp_top_eco_a,synth_cells,34332
 nmp_top_eco_a,timed_endpoints,58470
 nmp_top_eco_a,wire_length_um,723309
+nmp_top_eco_b,bench_lanes,16
+nmp_top_eco_b,bench_module_gbps,127.24
+nmp_top_eco_b,bench_module_gbps_avg,117.21
+nmp_top_eco_b,cell_area_um2,8654.53
+nmp_top_eco_b,core_area_um2,144795
+nmp_top_eco_b,die_area_um2,144804
+nmp_top_eco_b,excepted_endpoints,35
+nmp_top_eco_b,exceptions,7
+nmp_top_eco_b,gbps_per_lane,7.9525
+nmp_top_eco_b,hold_slack_ns,0.004
+nmp_top_eco_b,max_delays_ns,0.952
+nmp_top_eco_b,period_ns,0.952
+nmp_top_eco_b,power_mw,577.404
+nmp_top_eco_b,setup_slack_ns,0.03646
+nmp_top_eco_b,synth_cells,35346
+nmp_top_eco_b,timed_endpoints,58484
+nmp_top_eco_b,wire_length_um,725254

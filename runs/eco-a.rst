@@ -315,3 +315,48 @@ buffers (16 nets routed, 0 router markers), and the flow's worst hold at
 the fast corner went from +4.6 ps to +11.0 ps. Its own checks passed:
 equivalence EQUIVALENT, scan shift of all 17 chains, four-state, SLVT
 share 7.25%, clock figures, and M4 widths away from the SRAM pins.
+
+The whole sign-off run of the trial top (`signoff run
+signoff/nmp_top_eco_a_held.toml -j 5 --record`, 18:28 to 20:13 UTC, beside
+release 1.0's ECO b top run) says SIGNOFF FAIL, 28 passed, on two checks:
+
+- levels: "nmp_rank: no run of its own has judged this GDS". The trial's
+  flow variants were renamed after the partition's run (the routed stage
+  to `eco_a_held_route`, the swapped one to `eco_a_held`, so that ECO a's
+  view and top rules serve the trial), and rebuilt: the DEFs came out byte
+  for byte the same, but the GDS is a new file at a new path, which the
+  partition's run has not judged. Its IR figure (0.99%, against 2.39% at
+  the ECO a top) is not comparable for the same reason: it does not take
+  the partition's power from a matching report. A whole partition run on
+  the rebuilt GDS, then the top's run, would settle both; they were not
+  run.
+- goals: the throughput miss of the base, as at every top (the trial has
+  no row in `signoff/pending` at the time of the run, so it fails where
+  the others are open; the row is added since).
+
+Everything else passed: frozen (8 cells added, 0 moved, 18 nets
+rerouted), slack (setup +36.4 ps at SS, hold +10.0 ps at FF, against
++3.8 ps at the ECO a top), equiv, drc, mutants, gatesim and the rest.
+The trial's flat timing (`make timing-flat REV=eco_a_held`, on the two
+runs' netlists and parasitics) passes every mode and corner: setup
++17.9 ps at SS, hold +10.0 ps at FF (ECO a: +18.7 ps and +4.0 ps).
+
+::
+
+    PASS  frozen       6 of 6 items passed, 133 s
+    PASS  slack        36 of 36 items passed, 1284 s
+    PASS  equiv        6 of 6 items passed, 1317 s
+    PASS  ir           2 of 2 items passed, 4240 s
+    PASS  mutants      2 of 2 items passed, 5270 s
+    PASS  drc          3 of 3 items passed, 6272 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail nmp_rank: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail gbps_per_lane: 7.9525 (at least 8.375)
+    SIGNOFF FAIL nmp_top_eco_a_held (not signed off): 28 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults, record
+
+What the trial leaves open: the partition's whole run on the rebuilt
+GDS and the top's run after it; ECO b is not built on the trial; 232
+frozen cells change threshold (80 in ECO a); 409 untouched nets are
+rerouted because their M1 or M2 wires cross a new cell, and 869 nets in
+all by sign-off's count.

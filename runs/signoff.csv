@@ -78,6 +78,23 @@ nmp_top_eco_a,setup_slack_ns,0.036355
 nmp_top_eco_a,synth_cells,34332
 nmp_top_eco_a,timed_endpoints,58470
 nmp_top_eco_a,wire_length_um,723309
+nmp_top_eco_a_held,bench_lanes,16
+nmp_top_eco_a_held,bench_module_gbps,127.24
+nmp_top_eco_a_held,bench_module_gbps_avg,117.21
+nmp_top_eco_a_held,cell_area_um2,8649.21
+nmp_top_eco_a_held,core_area_um2,144795
+nmp_top_eco_a_held,die_area_um2,144804
+nmp_top_eco_a_held,excepted_endpoints,35
+nmp_top_eco_a_held,exceptions,7
+nmp_top_eco_a_held,gbps_per_lane,7.9525
+nmp_top_eco_a_held,hold_slack_ns,0.009955
+nmp_top_eco_a_held,max_delays_ns,0.952
+nmp_top_eco_a_held,period_ns,0.952
+nmp_top_eco_a_held,power_mw,72.2845
+nmp_top_eco_a_held,setup_slack_ns,0.036355
+nmp_top_eco_a_held,synth_cells,34332
+nmp_top_eco_a_held,timed_endpoints,58470
+nmp_top_eco_a_held,wire_length_um,723308
 nmp_top_eco_b,bench_lanes,16
 nmp_top_eco_b,bench_module_gbps,127.24
 nmp_top_eco_b,bench_module_gbps_avg,117.21

@@ -178,7 +178,7 @@ timing-$(1):
 image-$(1):
 	$$($(2)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_def.tcl RUN_LOG_NAME_STEM=def_$$(or $$(STAGE),3_place) \
 	  DEF_STAGE=$$(or $$(STAGE),3_place) DEF_FILE=$(CURDIR)/$$($(2)_BUILD)/$$(or $$(STAGE),3_place).def
-	$(PINNED) env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$($(2)_BUILD)/$$(or $$(STAGE),3_place).def \
+	$(PINNED) env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$$($(2)_BUILD)/$$(or $$(STAGE),3_place).def \
 	  IMAGE_FILE=$$($(2)_BUILD)/$$(or $$(STAGE),3_place).png IMAGE_LEFS="$$($(2)_MACRO_LEFS)" \
 	  $(VIEWER) -no_splash -exit flow/scripts/layout_image.tcl
 

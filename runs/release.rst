@@ -13,6 +13,13 @@ An earlier run at commit 643eb57 lost the ECO b top's verdict (see the
 last section); between the two commits only `scripts/signoff.sh` (the
 two-run limit) and documents changed.
 
+Later commits add the held-wire trial of ECO a (`runs/eco-a.rst`), which
+`make signoff` does not run, and pass FLOW_HOME to the layout picture. The
+trial's stop before routing is a new branch of `flow/scripts/eco_apply.tcl`,
+taken only when `ECO_HELD_DEF_OUT` is set, so `make signoff` at a later
+commit redoes ECO a's layout stages from that script; that rerun has not
+been made, and its result is expected, not shown, to be the same.
+
 Builds
 ------
 

@@ -21,16 +21,27 @@ endef
 
 # Layout ECO of one level on its routed base
 # $(1) is the revision letter, $(2) the design, $(3) the base revision's
-# results folder. The patch is bound to the base netlist, synthesized in
-# its wrapper, and its cells go into the routed database as a flow
-# variant of its own (eco_$(1)_route), which the base's final stages
-# finish. Where ECO_$(1)_REPAIR_MARGIN is set, threshold swaps on that
-# routed database, timed on its extracted parasitics, give the variant
-# eco_$(1); otherwise eco_$(1) is the routed patch itself. The ECO runs
-# at a thread count of its own, since the router's result follows it.
+# results folder, and $(4) "held" for a route between the base's held
+# wires. The patch is bound to the base netlist, synthesized in its
+# wrapper, and its cells go into the routed database as a flow variant of
+# its own (eco_$(1)_route), which the base's final stages finish. Where
+# ECO_$(1)_REPAIR_MARGIN is set, threshold swaps on that routed database,
+# timed on its extracted parasitics, give the variant eco_$(1); otherwise
+# eco_$(1) is the routed patch itself. The ECO runs at a thread count of
+# its own, since the router's result follows it.
+#
+# The held-wire route: the patch is placed and repaired in the routed
+# database, then every net whose pins are unchanged and whose wires on M1
+# and M2 cross no new cell keeps the base's wiring, made special so that
+# the router takes it as fixed; the router routes the rest in a scratch
+# session from the DEF, and the wiring is spliced back
+# (scripts/eco_hold_wires.py). The base's DEF is build/$(2)/6_final.def.
 ECO_THREADS ?= 4
 ECO_CPUS ?= 0-3
 ECO_TOP_HOLD_MARGIN ?= 10
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+ECO_HELD_LEFS = $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 define eco_layout
 eco_$(1)_$(2)_PATCH := build/eco_$(1)/$(2)/patch
 eco_$(1)_$(2)_BASE := $(3)
@@ -52,11 +63,40 @@ $$(eco_$(1)_$(2)_PATCH)/edits.tcl: eco/eco_$(1)_patch.sv eco/eco_$(1)_ports.py s
 	python3 scripts/eco_patch.py apply --ports eco/eco_$(1)_ports.py --binding $$(@D)/binding.json \
 	  --patch $$(@D)/patch.v --netlist $$(eco_$(1)_$(2)_BASE)/6_final.v --def $$(eco_$(1)_$(2)_BASE)/6_final.def --out $$@
 
+ifeq ($(4),held)
+eco_$(1)_$(2)_HELD := build/eco_$(1)/$(2)
+
+$$(eco_$(1)_$(2)_HELD)/placed.def: $$(eco_$(1)_$(2)_PATCH)/edits.tcl flow/scripts/eco_apply.tcl
+	@mkdir -p $$(@D)
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=$$(notdir $$(eco_$(1)_$(2)_ROUTED)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	  ECO_BASE_DB=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.odb ECO_BASE_SDC=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.sdc \
+	  ECO_EDITS=$(CURDIR)/$$< $$(ECO_$(1)_APPLY_ARGS) ECO_HELD_DEF_OUT=$(CURDIR)/$$@
+
+$$(eco_$(1)_$(2)_HELD)/held.def: $$(eco_$(1)_$(2)_HELD)/placed.def build/$(2)/6_final.def scripts/eco_hold_wires.py
+	python3 scripts/eco_hold_wires.py hold --base build/$(2)/6_final.def --eco $$< \
+	  --tech $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(ECO_HELD_LEFS) \
+	  --free-layers M1,M2 --free-margin 0 --out $$@ --list $$(@D)/free_nets.txt
+
+$$(eco_$(1)_$(2)_HELD)/routed.def: $$(eco_$(1)_$(2)_HELD)/held.def flow/scripts/eco_held_route.tcl
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=$$(notdir $$(eco_$(1)_$(2)_ROUTED)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_held_route.tcl \
+	  RUN_LOG_NAME_STEM=eco_held_route ECO_HELD_DEF=$(CURDIR)/$$< ECO_HELD_OUT=$(CURDIR)/$$@
+
+$$(eco_$(1)_$(2)_HELD)/spliced.def: $$(eco_$(1)_$(2)_HELD)/routed.def
+	python3 scripts/eco_hold_wires.py splice --held $$(eco_$(1)_$(2)_HELD)/held.def --routed $$< \
+	  --base build/$(2)/6_final.def --out $$@
+
+$$(eco_$(1)_$(2)_ROUTED)/6_1_fill.odb: $$(eco_$(1)_$(2)_HELD)/spliced.def flow/scripts/eco_held_finish.tcl
+	@mkdir -p $$(@D)
+	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=$$(notdir $$(@D)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_held_finish.tcl RUN_LOG_NAME_STEM=eco_held_finish \
+	  ECO_SPLICED_DEF=$(CURDIR)/$$< ECO_BASE_SDC=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.sdc
+else
 $$(eco_$(1)_$(2)_ROUTED)/6_1_fill.odb: $$(eco_$(1)_$(2)_PATCH)/edits.tcl flow/scripts/eco_apply.tcl
 	@mkdir -p $$(@D)
 	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=$$(notdir $$(@D)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
 	  ECO_BASE_DB=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.odb ECO_BASE_SDC=$(CURDIR)/$$(eco_$(1)_$(2)_BASE)/6_final.sdc \
 	  ECO_EDITS=$(CURDIR)/$$< $$(ECO_$(1)_APPLY_ARGS)
+
+endif
 
 $$(eco_$(1)_$(2)_ROUTED)/6_final.gds: $$(eco_$(1)_$(2)_ROUTED)/6_1_fill.odb
 	$$(eco_$(1)_$(2)_ORFS) FLOW_VARIANT=$$(notdir $$(@D)) do-6_final.sdc do-6_report do-gds
@@ -145,67 +185,3 @@ build/eco_$(1)/nmp_top/parasitics/SS.spef: build/eco_$(1)/nmp_top/6_final.def
 	mkdir -p $$(@D)
 	for corner in $(SIGNOFF_CORNERS); do cp build/eco_$(1)/nmp_top/parasitics_run/parasitics/$$$$corner.spef $$(@D)/ || exit 1; done
 endef
-
-# ECO a routed between the base's held wires (a trial, not part of make
-# signoff)
-# The patch is placed and repaired as for ECO a, then every net whose pins
-# are unchanged and whose wires on M1 and M2 cross no new cell keeps the
-# base's wiring, made special so that the router takes it as fixed; the
-# router routes the rest in a scratch session from the DEF, and the
-# wiring is spliced back (scripts/eco_hold_wires.py). The routed trial is
-# the flow variant eco_a_held_route; threshold swaps on it, as for ECO a,
-# give eco_a_held, whose views and top the ECO a rules below build as
-# revision a_held (make eco-views-a_held eco-top-a_held).
-ECO_HELD_CPUS ?= $(ECO_CPUS)
-ECO_HELD_DIR := build/eco_a_held/nmp_rank
-ECO_HELD_ROUTED := build/nmp_rank/orfs/results/asap7/nmp_rank/eco_a_held_route
-eco_a_held_nmp_rank_RESULTS := build/nmp_rank/orfs/results/asap7/nmp_rank/eco_a_held
-ECO_HELD_ORFS = taskset -c $(ECO_HELD_CPUS) $(subst $(PINNED) ,,$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ECO_THREADS),$(nmp_rank_ORFS)))
-ECO_HELD_BASE = $(nmp_rank_RESULTS)
-PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-ECO_HELD_LEFS = $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
-
-$(ECO_HELD_DIR)/placed.def: build/eco_a/nmp_rank/patch/edits.tcl flow/scripts/eco_apply.tcl
-	@mkdir -p $(@D)
-	$(ECO_HELD_ORFS) FLOW_VARIANT=eco_a_held_route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
-	  ECO_BASE_DB=$(CURDIR)/$(ECO_HELD_BASE)/6_final.odb ECO_BASE_SDC=$(CURDIR)/$(ECO_HELD_BASE)/6_final.sdc \
-	  ECO_EDITS=$(CURDIR)/$< ECO_REPAIR=1 ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_HELD_DEF_OUT=$(CURDIR)/$@
-
-$(ECO_HELD_DIR)/held.def: $(ECO_HELD_DIR)/placed.def build/nmp_rank/6_final.def scripts/eco_hold_wires.py
-	python3 scripts/eco_hold_wires.py hold --base build/nmp_rank/6_final.def --eco $< \
-	  --tech $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(ECO_HELD_LEFS) \
-	  --free-layers M1,M2 --free-margin 0 --out $@ --list $(@D)/free_nets.txt
-
-$(ECO_HELD_DIR)/routed.def: $(ECO_HELD_DIR)/held.def flow/scripts/eco_held_route.tcl
-	$(ECO_HELD_ORFS) FLOW_VARIANT=eco_a_held_route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_held_route.tcl RUN_LOG_NAME_STEM=eco_held_route \
-	  ECO_HELD_DEF=$(CURDIR)/$< ECO_HELD_OUT=$(CURDIR)/$@
-
-$(ECO_HELD_DIR)/spliced.def: $(ECO_HELD_DIR)/routed.def
-	python3 scripts/eco_hold_wires.py splice --held $(ECO_HELD_DIR)/held.def --routed $< \
-	  --base build/nmp_rank/6_final.def --out $@
-
-$(ECO_HELD_ROUTED)/6_1_fill.odb: $(ECO_HELD_DIR)/spliced.def flow/scripts/eco_held_finish.tcl
-	@mkdir -p $(@D)
-	$(ECO_HELD_ORFS) FLOW_VARIANT=eco_a_held_route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_held_finish.tcl RUN_LOG_NAME_STEM=eco_held_finish \
-	  ECO_SPLICED_DEF=$(CURDIR)/$< ECO_BASE_SDC=$(CURDIR)/$(ECO_HELD_BASE)/6_final.sdc
-
-$(ECO_HELD_ROUTED)/6_final.gds: $(ECO_HELD_ROUTED)/6_1_fill.odb
-	$(ECO_HELD_ORFS) FLOW_VARIANT=eco_a_held_route do-6_final.sdc do-6_report do-gds
-
-# Threshold swaps on the routed trial, as for ECO a
-$(eco_a_held_nmp_rank_RESULTS)/6_1_fill.odb: $(ECO_HELD_ROUTED)/6_final.gds flow/scripts/eco_repair.tcl
-	@mkdir -p $(@D)
-	$(ECO_HELD_ORFS) FLOW_VARIANT=eco_a_held CORNERS=WC run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
-	  ECO_FIX_DB=$(CURDIR)/$(ECO_HELD_ROUTED)/6_final.odb ECO_FIX_SPEF=$(CURDIR)/$(ECO_HELD_ROUTED)/6_final.spef \
-	  ECO_BASE_SDC=$(CURDIR)/$(ECO_HELD_BASE)/6_final.sdc ECO_SETUP_MARGIN=$(ECO_a_REPAIR_MARGIN)
-
-$(eco_a_held_nmp_rank_RESULTS)/6_final.gds: $(eco_a_held_nmp_rank_RESULTS)/6_1_fill.odb
-	$(ECO_HELD_ORFS) FLOW_VARIANT=eco_a_held do-6_final.sdc do-6_report do-gds
-
-$(ECO_HELD_DIR)/6_final.def: $(eco_a_held_nmp_rank_RESULTS)/6_final.gds
-	$(ECO_HELD_ORFS) FLOW_VARIANT=eco_a_held run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_def.tcl RUN_LOG_NAME_STEM=def_6_final \
-	  DEF_STAGE=6_final DEF_FILE=$(CURDIR)/$@
-
-.PHONY: eco-held-a
-eco-held-a: $(ECO_HELD_DIR)/6_final.def

@@ -30,8 +30,7 @@ eq_list = [$(subst $() ,$(,) ,$(foreach item,$(1),'$(item)'))]
 define level_eqcheck
 $(2)_EQ_DIR := $(REV_OUT)/$(2)/eqcheck
 $(2)_EQ_RESULTS := $$($(2)_REV_RESULTS)
-# The held-wire trial of ECO a has ECO a's synthesis, and its stages
-$(2)_EQ_HINTS := $$(patsubst build/eco_a_held/%,build/eco_a/%,$$($(2)_REV_BUILD))/synth/stages
+$(2)_EQ_HINTS := $$($(2)_REV_BUILD)/synth/stages
 $(2)_EQ_STAGES := $$(if $$(filter base,$$($(2)_REV)),5_route.odb 4_cts.odb 3_place.odb,6_final.odb)
 $(2)_EQ_DATABASE := $$(firstword $$(wildcard $$(addprefix $$($(2)_EQ_RESULTS)/,$$($(2)_EQ_STAGES))))
 $(2)_EQ_RTL := $$(call eq_field,$$($(2)_REV_DESIGN),*design["files"])

@@ -2,18 +2,16 @@
 
 .DEFAULT_GOAL := help
 
-# Revision that the own checks read: base, eco_a, eco_b, or eco_a_held
-# (the trial layout of ECO a routed between the base's held wires)
+# Revision that the own checks read: base, eco_a or eco_b
 # ECO a changes only the partition and ECO b only the top, so each level
 # is read from the last revision that changed it. The design files of an
-# ECO revision name its patched sources (make eco-designs-a, eco-designs-b);
-# eco_a_held has ECO a's.
+# ECO revision name its patched sources (make eco-designs-a, eco-designs-b).
 REV ?= base
-ifeq ($(filter base eco_a eco_b eco_a_held,$(REV)),)
-$(error REV is "$(REV)", not base, eco_a, eco_b or eco_a_held)
+ifeq ($(filter base eco_a eco_b,$(REV)),)
+$(error REV is "$(REV)", not base, eco_a or eco_b)
 endif
-nmp_rank_REV := $(if $(filter base,$(REV)),base,$(if $(filter eco_a_held,$(REV)),eco_a_held,eco_a))
-REV_DESIGNS := build/$(patsubst eco_a_held,eco_a,$(REV))/designs
+nmp_rank_REV := $(if $(filter base,$(REV)),base,eco_a)
+REV_DESIGNS := build/$(REV)/designs
 nmp_top_REV := $(REV)
 REV_OUT := $(if $(filter base,$(REV)),build,build/$(REV))
 
@@ -30,7 +28,7 @@ $(eval $(call level_revision,nmp_top,$(REV)))
 # Final GDS of the top, and the settings that point the layout tool at a
 # revision's database. The top of ECO a keeps the base's database, with
 # the partition's new GDS merged in.
-nmp_top_REV_GDS := $(if $(filter eco_a eco_a_held,$(REV)),build/$(REV)/nmp_top/6_final.gds,$(nmp_top_REV_RESULTS)/6_final.gds)
+nmp_top_REV_GDS := $(if $(filter eco_a,$(REV)),build/$(REV)/nmp_top/6_final.gds,$(nmp_top_REV_RESULTS)/6_final.gds)
 nmp_rank_REV_FLOW := $(if $(filter base,$(REV)),,FLOW_VARIANT=$(nmp_rank_REV))
 nmp_top_REV_FLOW := $(if $(filter base,$(REV)),,FLOW_VARIANT=$(nmp_top_REV) RANK_VIEWS=$(CURDIR)/$(nmp_rank_REV_BUILD)/views)
 
@@ -74,23 +72,21 @@ $(eval $(call eco_synth,a,nmp_rank))
 $(eval $(call eco_synth,b,nmp_top))
 
 # Layout ECOs on the routed bases; ECO b goes on the ECO a top, which is
-# the base top with hold buffers for the new partition's views. ECO a frees every signal wire of the partition
-# for the router (runs/eco-a.rst) and closes setup by threshold swaps;
-# ECO b routes only the nets that it changes. ECO b's top is finished
-# with ECO a's partition views and GDS.
-ECO_a_APPLY_ARGS := ECO_REROUTE=signal ECO_REPAIR=1 ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_ROUTE_DESIGN=1
+# the base top with hold buffers for the new partition's views. ECO a
+# routes only its own nets and those whose wires cross a new cell, between
+# the base's held wires (runs/eco-a.rst), and closes setup by threshold
+# swaps; ECO b routes only the nets that it changes. ECO b's top is
+# finished with ECO a's partition views and GDS.
+ECO_a_APPLY_ARGS := ECO_REPAIR=1 ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=0
 ECO_a_REPAIR_MARGIN := 10
 ECO_b_APPLY_ARGS := ECO_REPAIR=1 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10
 ECO_b_FINISH_ARGS = RANK_VIEWS=$(CURDIR)/build/eco_a/nmp_rank/views \
   RANK_GDS=$(CURDIR)/build/nmp_rank/orfs/results/asap7/nmp_rank/eco_a/6_final.gds
-$(eval $(call eco_layout,a,nmp_rank,$(nmp_rank_RESULTS)))
+$(eval $(call eco_layout,a,nmp_rank,$(nmp_rank_RESULTS),held))
 $(eval $(call eco_views,a))
 $(eval $(call eco_layout,b,nmp_top,build/nmp_top/orfs/results/asap7/nmp_top/eco_a))
 $(eval $(call eco_top_parasitics,a))
 $(eval $(call eco_top_parasitics,b))
-# ECO a routed between the base's held wires (a trial; tools/eco.mk)
-$(eval $(call eco_views,a_held))
-$(eval $(call eco_top_parasitics,a_held))
 
 .PHONY: help
 help:

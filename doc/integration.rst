@@ -166,7 +166,7 @@ Revision    Partition                        Top
 =========== ================================ ================================
 `base`      base                             base
 `eco_a`     ECO a: the starvation cap in the base, with the ECO a partition
-            scheduler's pick loop; new       in all four places and 10 hold
+            scheduler's pick loop; new       in all four places and 8 hold
             timing views                     buffers at its inputs
 `eco_b`     as in `eco_a`                    ECO a's top with the sticky
                                              non-finite status bit and its

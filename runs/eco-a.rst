@@ -5,8 +5,11 @@ ECO a: starvation cap on the routed partition
 
 ECO a (Specification, ECOs designed in) goes on the routed base partition
 of commit 6ac7625, whose netlist, floorplan and clock tree stay frozen.
-`make eco-layout-a` runs it as flow variants of the base, and
-`make eco-views-a` writes the revision's parasitics and views.
+`make eco-layout-a` runs it as flow variants of the base, routing only the
+nets that the patch changes and those whose wires lie over its new cells,
+between the base's held wires, and `make eco-views-a` writes the
+revision's parasitics and views. Release 1.1 ships this layout; release
+1.0 shipped an earlier one, which freed every signal wire (last sections).
 
 How the script works
 --------------------
@@ -38,33 +41,57 @@ connects to, moved to the nearest 5 um bin that stays under 70% density.
    registers' D pins to the patch, and puts the six flops into the chain
    ahead of `u_sched.tag_push` (an even count keeps the chain's polarity),
 3. clocks each new flop from the ungated leaf of the nearest flop of
-   `u_sched` (`clknet_leaf_76_clk` and `clknet_leaf_85_clk`),
-4. legalizes the new cells alone, and sizes and buffers the patch with
-   every other cell and net held (14 buffers),
-5. takes the wires off every signal net (clock nets keep theirs), routes
-   globally, buffers the nets that miss slew on the new global routes with
-   the base cells held (29 buffers), and routes in detail.
+   `u_sched` (`clknet_leaf_76_clk` to `clknet_leaf_85_clk`),
+4. legalizes the new cells alone (0.9 um average move), and sizes and
+   buffers the patch with every other cell and net held (14 buffers),
+5. writes the placed revision as a DEF (`ECO_HELD_DEF_OUT`), with every
+   base wire still in place.
+
+The route between held wires (the `eco_layout` rule's held route in
+`tools/eco.mk`, four threads):
+
+6. `scripts/eco_hold_wires.py hold` compares each net's pins with the
+   base's. A net with the same pins keeps the base's wiring, written as
+   special wiring, which the router takes as fixed (it moves the wires of
+   regular nets beside the ones it routes, whatever their wire type). A
+   net with new pins, and a net whose M1 or M2 wires lie over a new cell,
+   is left unrouted: 62,185 nets held, 936 to route, 409 of them only
+   because their wires cross a new cell (`build/eco_a/nmp_rank/free_nets.txt`).
+7. `flow/scripts/eco_held_route.tcl`, in a session read from that DEF,
+   routes the 936 nets globally and in detail: 129 router markers after
+   the first call, 0 after the second; no antenna violation.
+8. `eco_hold_wires.py splice` writes the revision with the base's wiring,
+   as it was, on the held nets and the router's on the rest, and
+   `flow/scripts/eco_held_finish.tcl` reads it, checks that every net of
+   two pins or more has wiring, fills and saves the fill stage; the flow's
+   final stages write the GDS.
 
 `flow/scripts/eco_repair.tcl` then times the routed revision on its
 extracted wires and closes setup by threshold swaps alone, which keep each
-cell's outline and pins, so no wire changes (80 cells). The flow's final
-stages fill it and write the GDS.
+cell's outline and pins, so no wire changes (236 swaps by the script's
+count; sign-off's frozen check counts 232 resized cells against the base,
+since some swaps put a cell back on its base threshold). The flow's final
+stages fill it and write the GDS. The whole layout ECO takes about three
+minutes.
 
 Instances and checks
 --------------------
 
 Sign-off's `frozen` check against the base DEF (`signoff/nmp_rank_eco_a.toml`,
-keeping ports, pins, pin order, outline, clock tree and placement):
+keeping ports, pins, pin order, outline, clock tree and placement), in
+release 1.1's run (`runs/release.rst`):
 
 ================================ ==========
 Figure                           ECO a
 ================================ ==========
-Cells added                      278 (235 patch, 43 buffers)
+Cells added                      249 (235 patch, 14 buffers)
 Cells moved                      0
-Cells removed                    0
-Cells resized (threshold swaps)  80
-Nets rerouted                    26,468
+Cells resized (threshold swaps)  232
+Nets rerouted                    869 (936 routed by the script)
 ================================ ==========
+
+The frozen check counts fewer nets than the router routed: a routed net
+whose wiring came out as in the base is not counted.
 
 The flow's own timing at the slow corner, on its extracted wires:
 
@@ -72,20 +99,24 @@ The flow's own timing at the slow corner, on its extracted wires:
 Stage                            WNS
 ================================ ==========
 Routed base                      +11.1 ps
-Patch routed                     -40.8 ps
-After the threshold swaps        +10.1 ps
+Patch routed between held wires  -104.8 ps
+After the threshold swaps        +3.1 ps
 ================================ ==========
 
-The loss at routing is on frozen paths from the age registers through the
-pick into the window and bank table (`pair_older` to `hit`, `count_a`,
-`count_b`), which the new routes of every net lengthened; the swaps put 80
-cells on those paths onto faster thresholds.
+The loss before the swaps is on the frozen nets that the patch taps,
+routed around held wires: `_009451_` (`u_sched.u_window.pair_older[46]`,
+12 loads) is 41.7 um long, against 11.6 um in the base, and its flop's
+output slew is 247 ps. A repair of the patch at placement with a 40 ps
+setup margin changed nothing, since every cell but the patch's is held
+there; the swaps put 232 cells on the paths from the age registers
+through the pick into the window and bank table onto faster thresholds.
 
-Equivalence: the equivalence checker proves the revision's netlist equal to the patched RTL
-(`make equivalence-rank REV=eco_a`: EQUIVALENT, exit 0), and sign-off's
-`equiv` compares it with the synthesized patched RTL. Before layout,
-`scripts/eco_check.py` compared the patched netlist with that synthesis by
-random simulation at four seeds (0 differences; 6 without the patch).
+Equivalence: the equivalence checker proves the revision's netlist equal
+to the patched RTL (`make equivalence-rank REV=eco_a`, with ECO a's
+synthesis stages as hints: EQUIVALENT), and sign-off's `equiv` compares it
+with the synthesized patched RTL. Before layout, `scripts/eco_check.py`
+compared the patched netlist with that synthesis by random simulation at
+four seeds (0 differences; 6 without the patch).
 
 Routing attempts
 ----------------
@@ -114,8 +145,8 @@ route
 Every signal net, a full global route     7 left, extraction refused
 ========================================= =================================
 
-So the ECO frees every signal wire and keeps the placement, the clock
-wires and the grid. With every wire new, frozen paths lost up to about 60 ps,
+So release 1.0's layout freed every signal wire and kept the placement,
+the clock wires and the grid. With every wire new, frozen paths lost up to about 60 ps,
 which neither repair of the patch at placement (margins of 0, 25 and 40 ps:
 -32.0 to -34.5 ps after routing) nor a repair on global routes (108 cells,
 86 of them behind tie cells, over the budget) won back; repair on the
@@ -124,29 +155,140 @@ routed again, which did not close either, and threshold swaps alone closed
 it. A repair with the flow's 20% slew margin at placement left the router
 with 72 to 101 markers at the partition's top edge.
 
+The held route came next. A first attempt held every net whose pins were
+unchanged, on the placement of release 1.0's layout (650 nets to route):
+the router stopped at once, since 24 pins of new cells had no access point
+under the held wires (DRT-0073). Freeing the nets whose M1 or M2 wires
+cross a new cell (`--free-layers M1,M2`) cured it. The finish step's
+wiring check was seen to fail on a bad input: given the held DEF, in which
+the 936 nets have no wiring, it stopped with "900 nets have no wiring"
+(the rest have one pin).
+
 The top of ECO a
 ----------------
 
-The top takes the ECO a partition in all four places. Its first whole run
-(on the base top's database) failed hold by 0.03 ps at the fast corner, on
-`dfi2_rddata_w0[45]` into `u_rank2/dfi_rddata_w0[45]`: the partition's
-new wires made its input path faster, and its fast view asks 120.8 ps of
-hold there against 95.5 ps in the base view. `flow/scripts/eco_hold.tcl`
-(`make eco-top-a`) then buffers, on the base top, every end that keeps
-under 10 ps of hold at the fast corner by the flow's own timing, which
-reads 7 ps more than sign-off on that path, with every other cell held:
-10 buffers, 20 nets routed again with no marker (sign-off's frozen check
-counts 22 nets with new wiring), worst hold +11.0 ps
-(+4.6 ps before). The top's other wires stay as they are.
+The top takes the ECO a partition in all four places. The partition's new
+views ask more hold at some inputs than the base's, so
+`flow/scripts/eco_hold.tcl` (`make eco-top-a`) buffers, on the base top,
+every end that keeps under 10 ps of hold at the fast corner by the flow's
+own timing, with every other cell held: 8 buffers, 16 nets routed with no
+marker, and the flow's worst hold at the fast corner goes from +4.6 ps to
++11.0 ps. The top's other wires stay as they are. With release 1.0's
+partition, whose views came from wiring that was all new, the same script
+added 10 buffers; there, the first whole run of the top without them had
+failed hold by 0.03 ps at the fast corner, on `dfi2_rddata_w0[45]` into
+`u_rank2/dfi_rddata_w0[45]` (120.8 ps of hold asked against 95.5 ps in the
+base view).
 
 Sign-off
 --------
 
-The whole run of `signoff/nmp_rank_eco_a.toml` on the revision (layout of
-commit 7721fc7's scripts, run with `--record`) says SIGNOFF PASS:
+The whole run of `signoff/nmp_rank_eco_a.toml` in release 1.1's `make
+signoff` (commit 496f621, from a clean checkout, with `--record`,
+`runs/release.rst`; about 21:36 to 22:35 UTC on 2026-12-25) says SIGNOFF
+PASS, 28 passed:
+
+=============================== =============== =============== ===============
+Figure                          Base            ECO a           ECO a, release
+                                                (release 1.1)   1.0's layout
+=============================== =============== =============== ===============
+Cells added, moved              --              249, 0          278, 0
+Cells resized (threshold)       --              232             80
+Nets rerouted (frozen check)    --              869             26,468
+Setup at SS                     +19.4 ps        +19.4 ps        +18.9 ps
+Hold (worst, FF)                +12.5 ps        +12.2 ps        +8.8 ps
+Clock latency (SS)              311.0 ps        311.3 ps        324.7 ps
+Clock slew                      54.9 ps         54.9 ps         55.1 ps
+Static IR drop                  0.345%          0.345%          0.345%
+Mutants (all, control)          100%, 100%      100%, 100%      100%, 100%
+Cells placed                    60,308          60,557          60,586
+=============================== =============== =============== ===============
+
+The mutant figures include the partition's own bench; by the design's
+bench alone they are 96.7% and 95.0% at the base. From
+`build/logs/signoff_nmp_rank_eco_a.log` of that run::
+
+    PASS  frozen       7 of 7 items passed, 107 s
+            note: clock_tree: frozen.except allows 6 changes
+    PASS  equiv        6 of 6 items passed, 433 s
+    PASS  routing      6 of 6 items passed, 472 s
+    PASS  slack        36 of 36 items passed, 517 s
+    PASS  ir           2 of 2 items passed, 3421 s
+    PASS  drc          3 of 3 items passed, 3432 s
+    PASS  gatesim      24 of 24 items passed, 3472 s
+    PASS  mutants      2 of 2 items passed, 3524 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS nmp_rank_eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the revision in the same run (`REV=eco_a`)
+pass: the equivalence checker (EQUIVALENT), scan shift of all 16 chains
+(chain 3 of 649 flops, 6 more than in the base), four-state, SLVT share
+3.79%, clock figures, and the pick loop at +31.7 ps.
+
+The ECO a top's whole run in the same `make signoff`
+(`signoff/nmp_top_eco_a.toml`, about 22:35 to 00:00 UTC) says SIGNOFF OPEN
+on the throughput goal alone, which `signoff/pending` lists as the base's,
+with 28 checks passed, frozen, slack, equiv, drc, ir, levels, gatesim and
+mutants among them:
+
+=============================== =============== =============== ===============
+Figure                          Base top        ECO a top       ECO a top,
+                                                (release 1.1)   release 1.0
+=============================== =============== =============== ===============
+Cells added, moved              --              8, 0            10, 0
+Nets rerouted (frozen check)    --              18              22
+Setup at SS                     +36.4 ps        +36.4 ps        +36.4 ps
+Hold (worst, FF)                +10.0 ps        +10.0 ps        +3.8 ps
+Static IR drop (worst rail)     2.39%           2.39%           2.39%
+Flat timing, setup and hold     +18.8, +3.4 ps  +17.9, +10.0 ps +18.7, +4.0 ps
+=============================== =============== =============== ===============
+
+The flat figures are the project's `make timing-flat` in the same run.
+From `build/logs/signoff_nmp_top_eco_a.log`::
+
+    PASS  frozen       6 of 6 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  slack        36 of 36 items passed, 365 s
+    PASS  ir           2 of 2 items passed, 3324 s
+    PASS  mutants      2 of 2 items passed, 4386 s
+    PASS  drc          3 of 3 items passed, 5101 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail gbps_per_lane: 7.9525 (at least 8.375) [open: the same miss as nmp_top's row ...]
+    SIGNOFF OPEN nmp_top_eco_a (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
+
+The top's own checks pass: the equivalence checker (EQUIVALENT), scan
+shift of all 17 chains, four-state, SLVT share 7.25%, clock figures and
+the M4 check.
+
+What is not met or not checked
+------------------------------
+
+- 409 untouched nets get new wires because their M1 or M2 wires lie over
+  a new cell, where the new cells' pins need access; the frozen check
+  counts 869 rerouted nets in all. Every other net keeps the base's
+  wiring, shape for shape.
+- 232 frozen cells change threshold, which moves no cell and no wire.
+- The new flops' hold and setup are judged by sign-off only.
+
+Release 1.0's layout (every signal wire freed)
+----------------------------------------------
+
+Release 1.0 (commit de3c53d, `runs/release.rst`) built ECO a with steps
+1 to 4 above, then took the wires off every signal net (clock nets kept
+theirs), routed globally, buffered the nets that missed slew on the new
+global routes with the base cells held (29 buffers), routed in detail,
+and swapped thresholds on 80 cells (`ECO_REROUTE=signal`, still in
+`flow/scripts/eco_apply.tcl`; scripts of commit 7721fc7). The flow's
+worst setup went from +11.1 ps (base) to -40.8 ps after routing and
++10.1 ps after the swaps.
+
+Its first whole run of `signoff/nmp_rank_eco_a.toml` (layout of commit
+7721fc7's scripts, run with `--record`) said SIGNOFF PASS (frozen check:
+278 cells added, 0 moved, 80 resized, 26,468 nets rerouted):
 
 =============================== =============== ===============
-Figure                          Base            ECO a
+Figure                          Base            Release 1.0
 =============================== =============== ===============
 Setup at SS                     +19.4 ps        +18.9 ps
 Hold (worst, FF)                +12.5 ps        +8.8 ps
@@ -202,17 +344,6 @@ The project's own checks on the revision (`REV=eco_a`): scan shift of all
 SLVT share 3.65%, clock figures, and the pick loop at +30.2 ps pass;
 `pick-loop-bad` fails as it must.
 
-What is not met or not checked
-------------------------------
-
-- Every untouched wire is not kept: 26,468 nets carry new wires. The
-  router could not fit the patch between the wires that stayed.
-- 80 frozen cells change threshold, which moves no cell and no wire.
-- The new flops' hold and setup are judged by sign-off only.
-
-Release 1.0
------------
-
 In release 1.0's `make signoff` (commit de3c53d, `runs/release.rst`, and
 equally in the earlier release run at 643eb57), the
 ECO a partition's whole run gave the same figures and SIGNOFF PASS (28
@@ -223,140 +354,21 @@ rerouted; drc, ir, levels, gatesim and mutants passed). The equivalence checker 
 both levels EQUIVALENT again, and every own check passed (flat timing
 +18.7 ps setup, +4.0 ps hold).
 
-Held-wire route (trial)
------------------------
 
-A second layout of ECO a keeps the base's wiring on every net that the
-patch does not touch, and so meets "route incrementally and keep every
-untouched wire" but for the nets that cross a new cell. It is a trial:
-`make signoff` still builds and signs off the layout above, and release
-1.0 ships that one. Scripts of commit c4f5f61 (`make eco-held-a`,
-`tools/eco.mk`), four threads:
+The held-wire trial
+-------------------
 
-1. `flow/scripts/eco_apply.tcl` places and repairs the patch as for ECO a
-   (235 cells and 14 buffers, 0.9 um average legalization move) and, with
-   `ECO_HELD_DEF_OUT`, writes the placed revision before any wire is
-   taken off.
-2. `scripts/eco_hold_wires.py hold` compares each net's pins with the
-   base's. A net with the same pins keeps the base's wiring, written as
-   special wiring, which the router takes as fixed (it moves the wires of
-   regular nets beside the ones it routes, whatever their wire type). A
-   net with new pins, and a net whose M1 or M2 wires lie over a new cell,
-   is left unrouted: 62,185 nets held, 936 to route (409 of them only
-   because their wires cross a new cell).
-3. `flow/scripts/eco_held_route.tcl`, in a session read from that DEF,
-   routes the 936 nets: 129 router markers after the first call (20 s),
-   0 after the second (17 s); no antenna violation.
-4. `eco_hold_wires.py splice` writes the revision with the base's wiring,
-   as it was, on the held nets and the router's on the rest, and
-   `flow/scripts/eco_held_finish.tcl` reads it, checks that every net of
-   two pins or more has wiring, fills and saves the fill stage; the flow's
-   final stages write the GDS.
-5. `flow/scripts/eco_repair.tcl` swaps thresholds, as for ECO a: the
-   flow's worst setup slack went from -104.8 ps to +3.1 ps with 236 swaps.
-
-A first attempt held every net whose pins were unchanged, on the
-placement of the ECO a layout above (650 nets to route): the router
-stopped at once, since 24 pins of new cells had no access point under the
-held wires (DRT-0073). Freeing the nets whose M1 or M2 wires cross a new
-cell (`--free-layers M1,M2`) cured it. The finish step's wiring check was seen to fail on a bad
-input: given the held DEF, in which the 936 nets have no wiring, it
-stopped with "900 nets have no wiring" (the rest have one pin).
-Rebuilt from the committed scripts, the trial's final DEF is byte for
-byte the one that sign-off judged (SHA-256 equal).
-
-The loss before the swaps is on the frozen nets that the patch taps,
-routed around held wires: `_009451_` (`u_sched.u_window.pair_older[46]`,
-12 loads) is 41.7 um long, against 26.4 um in ECO a with every wire new
-and 11.6 um in the base, and its flop's output slew is 247 ps. A repair
-of the patch at placement with a 40 ps setup margin changed nothing: every
-cell but the patch's is held there.
-
-Sign-off of the trial partition (`signoff run signoff/nmp_rank_eco_a_held.toml
--j 3 --record`, 16:01 to 17:57 UTC on 2026-12-25, beside release 1.0's
-runs) says SIGNOFF PASS, 29 passed:
-
-=============================== =========== =========== ===============
-Figure                          Base        ECO a       Held-wire trial
-=============================== =========== =========== ===============
-Cells added, moved              --          278, 0      249, 0
-Cells resized (threshold)       --          80          232
-Nets rerouted (frozen check)    --          26,468      869
-Setup at SS                     +19.4 ps    +18.9 ps    +19.4 ps
-Hold (worst, FF)                +12.5 ps    +8.8 ps     +12.2 ps
-Clock latency (SS)              311.0 ps    324.7 ps    311.3 ps
-Static IR drop                  0.345%      0.345%      0.345%
-Mutants (all, control)          100%, 100%  100%, 100%  100%, 100%
-=============================== =========== =========== ===============
-
-::
-
-    PASS  frozen       7 of 7 items passed, 147 s
-    PASS  lvs          7 of 7 items passed, 207 s
-    PASS  equiv        6 of 6 items passed, 353 s
-    PASS  slack        36 of 36 items passed, 1616 s
-    PASS  routing      6 of 6 items passed, 5335 s
-    PASS  drc          3 of 3 items passed, 6885 s
-    PASS  mutants      2 of 2 items passed, 6946 s
-    PASS  goals        3 of 3 items passed, 0 s
-    SIGNOFF PASS nmp_rank_eco_a_held: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The project's own checks on the trial partition (`REV=eco_a_held`, the
-same day): the equivalence checker says EQUIVALENT against the patched
-RTL, scan shift passes on all 16 chains (chain 3 of 649 flops), four-state
-passes, SLVT share 3.79%, the clock figures are written, and the pick loop
-holds +31.7 ps. A first run of the equivalence check without ECO a's
-synthesis stages as hints had not ended after 19 minutes and was stopped
-(so it failed); the hints are now taken (`tools/equivalence.mk`).
-
-The trial's top (`make eco-top-a_held`) puts the trial partition's views
-into the base top, as for ECO a: `flow/scripts/eco_hold.tcl` added 8 hold
-buffers (16 nets routed, 0 router markers), and the flow's worst hold at
-the fast corner went from +4.6 ps to +11.0 ps. Its own checks passed:
-equivalence EQUIVALENT, scan shift of all 17 chains, four-state, SLVT
-share 7.25%, clock figures, and M4 widths away from the SRAM pins.
-
-The whole sign-off run of the trial top (`signoff run
-signoff/nmp_top_eco_a_held.toml -j 5 --record`, 18:28 to 20:13 UTC, beside
-release 1.0's ECO b top run) says SIGNOFF FAIL, 28 passed, on two checks:
-
-- levels: "nmp_rank: no run of its own has judged this GDS". The trial's
-  flow variants were renamed after the partition's run (the routed stage
-  to `eco_a_held_route`, the swapped one to `eco_a_held`, so that ECO a's
-  view and top rules serve the trial), and rebuilt: the DEFs came out byte
-  for byte the same, but the GDS is a new file at a new path, which the
-  partition's run has not judged. Its IR figure (0.99%, against 2.39% at
-  the ECO a top) is not comparable for the same reason: it does not take
-  the partition's power from a matching report. A whole partition run on
-  the rebuilt GDS, then the top's run, would settle both; they were not
-  run.
-- goals: the throughput miss of the base, as at every top (the trial has
-  no row in `signoff/pending` at the time of the run, so it fails where
-  the others are open; the row is added since).
-
-Everything else passed: frozen (8 cells added, 0 moved, 18 nets
-rerouted), slack (setup +36.4 ps at SS, hold +10.0 ps at FF, against
-+3.8 ps at the ECO a top), equiv, drc, mutants, gatesim and the rest.
-The trial's flat timing (`make timing-flat REV=eco_a_held`, on the two
-runs' netlists and parasitics) passes every mode and corner: setup
-+17.9 ps at SS, hold +10.0 ps at FF (ECO a: +18.7 ps and +4.0 ps).
-
-::
-
-    PASS  frozen       6 of 6 items passed, 133 s
-    PASS  slack        36 of 36 items passed, 1284 s
-    PASS  equiv        6 of 6 items passed, 1317 s
-    PASS  ir           2 of 2 items passed, 4240 s
-    PASS  mutants      2 of 2 items passed, 5270 s
-    PASS  drc          3 of 3 items passed, 6272 s
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail nmp_rank: no run of its own has judged this GDS; see 'signoff help levels'
-    FAIL  goals        3 of 4 items passed, 0 s
-            fail gbps_per_lane: 7.9525 (at least 8.375)
-    SIGNOFF FAIL nmp_top_eco_a_held (not signed off): 28 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults, record
-
-What the trial leaves open: the partition's whole run on the rebuilt
-GDS and the top's run after it; ECO b is not built on the trial; 232
-frozen cells change threshold (80 in ECO a); 409 untouched nets are
-rerouted because their M1 or M2 wires cross a new cell, and 869 nets in
-all by sign-off's count.
+Before it shipped, the held route ran as a trial (commit c4f5f61, `make
+eco-held-a`, flow variants `eco_a_held_route` and `eco_a_held`). Its
+partition's whole run (`signoff/nmp_rank_eco_a_held.toml -j 3 --record`,
+16:01 to 17:57 UTC on 2026-12-25) said SIGNOFF PASS, 29 passed: 249 cells
+added, 0 moved, 232 resized, 869 nets rerouted, setup +19.4 ps, hold
++12.2 ps. Its top's run (18:28 to 20:13 UTC) said SIGNOFF FAIL on levels,
+since the trial's flow variants had been renamed and rebuilt after the
+partition's run, so that no partition run had judged that GDS, and on the
+throughput goal, which had no pending row for the trial yet; everything
+else passed (8 cells added, 0 moved, 18 nets rerouted, setup +36.4 ps,
+hold +10.0 ps). The configurations of the trial are gone: rebuilt by
+`make eco-layout-a` under the ECO a rules, the partition's and the top's
+final DEFs are byte for byte the trial's (SHA-256 equal), and so are the
+partition's Liberty views.

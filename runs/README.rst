@@ -53,6 +53,11 @@ release, ECO b top             de3c53d  sign-off  +36.5    0        +4.0     n/a
 ECO a held wires, routed       c4f5f61  routed    -104.8   n/a      n/a      none       0          n/a
 ECO a held wires, swaps        c4f5f61  routed    +3.1     n/a      n/a      none       0          n/a
 ECO a held wires, partition    c4f5f61  sign-off  +19.4    0        +12.2    n/a        0          65.3%, 60,557
+release 1.1, partition         496f621  sign-off  +19.4    0        +12.5    n/a        0          65.2%, 60,308
+release 1.1, top               496f621  sign-off  +36.4    0        +10.0    n/a        0          67.6%, 53,222
+release 1.1, ECO a partition   496f621  sign-off  +19.4    0        +12.2    n/a        0          65.3%, 60,557
+release 1.1, ECO a top         496f621  sign-off  +36.4    0        +10.0    n/a        0          67.6%, 53,230
+release 1.1, ECO b top         496f621  sign-off  +36.5    0        +10.0    n/a        0          67.6%, 53,281
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -83,12 +88,13 @@ Records:
   pick loop's bar.
 - `eco-a.rst` and `eco-b.rst`: the two ECOs on the routed bases, their
   routing attempts, instances, timing, equivalence and sign-off.
-- `release.rst`: release 1.0, one `make signoff` from a clean checkout
-  of commit de3c53d: five sign-off runs, every own check and the hand-off
-  views, with the three earlier attempts (two stopped by the script's
-  faults, one that lost the ECO b top's run for lack of memory).
-- `eco-a.rst`, "Held-wire route (trial)": ECO a routed with the base's
-  wiring held on every untouched net, signed off at the partition.
+- `release.rst`: releases 1.1 (commit 496f621) and 1.0 (commit
+  de3c53d), each one `make signoff` from a clean checkout: five sign-off
+  runs, every own check and the hand-off views, with the three earlier
+  attempts at release 1.0 (two stopped by the script's faults, one that
+  lost the ECO b top's run for lack of memory).
+- `eco-a.rst` also holds ECO a's earlier layout, which freed every signal
+  wire and shipped in release 1.0, and the held-wire route's trial runs.
 
 The cap trial's slack is the pick loop's alone (paths from the ready
 registers), with ideal clocks. The settled-window workload gave 127.24 GB/s
@@ -97,7 +103,11 @@ registers), with ideal clocks. The settled-window workload gave 127.24 GB/s
 `eco_a_cells.png` and `eco_b_cells.png` show each ECO's patch cells in red
 among the frozen cells, drawn from the revision's DEF by
 `scripts/eco_picture.py` (repair buffers, which the router named, are not
-marked).
+marked), from release 1.1's layouts (`--prefix eco_a_` with the six new
+flops at the partition; `--prefix eco_b_` with its three flops, the
+partition's LEF and `--pixel 0.25` at the top). ECO b's red cells are
+where they were in release 1.0's picture; only three grey pixels, at the
+south edge, differ.
 
 `nmp_rank_route.png` and `nmp_top_route.png` are the final partition and
 top (both built at commit 6ac7625), drawn by `make image-rank STAGE=6_final` and

@@ -1,27 +1,91 @@
-Release 1.0: make signoff from a clean checkout
-===============================================
+Releases: make signoff from a clean checkout
+============================================
 
 .. default-role:: literal
 
 `make signoff` builds the base and both ECO revisions from the sources,
 runs the sign-off command on the five configurations with `--record`, and
-runs every own check (`scripts/signoff.sh`). This record is its run at
-commit de3c53d, release 1.0: a fresh clone in an empty folder, `build/`
-linked to an empty folder, `SIGNOFF_JOBS=6 make signoff`, from 15:36 to
-20:01 UTC on 2026-12-25, with at most two top sign-off runs side by side.
+runs every own check (`scripts/signoff.sh`). Each release is one such run
+on a fresh clone in an empty folder, with `build/` linked to an empty
+folder and `SIGNOFF_JOBS=6 make signoff`, at most two top sign-off runs
+side by side.
+
+Release 1.1
+-----------
+
+Commit 496f621, from 21:26 UTC on 2026-12-25 to 01:45 UTC on 2026-12-26.
+It differs from release 1.0 in ECO a's partition layout alone: `make
+eco-layout-a` now routes only the patch's nets and those whose M1 or M2
+wires lie over a new cell, between the base's held wires
+(`runs/eco-a.rst`), where release 1.0 freed every signal wire. Later
+commits change documents only.
+
+Builds. Every build step passed: the partition stood at 21:31, the ECO a
+partition at 21:36, the top at 21:37, the ECO a and ECO b tops at 21:40
+and 21:44, and the hand-off views at 21:47 (layout steps at 8 threads on
+cores 0 to 7, ECO steps at 4 on cores 0 to 3). The five final DEFs are byte
+for byte those of the working build (SHA-256 equal); the base's two are
+also release 1.0's.
+
+================= ============== ========== ========= ========================
+Configuration     Verdict        Setup (SS) Hold (FF) Other figures
+================= ============== ========== ========= ========================
+`nmp_rank`        SIGNOFF PASS   +19.4 ps   +12.5 ps  21:31 to 22:22; IR
+                  (27 passed)                         0.345%, clock slew
+                                                      54.9 ps, 60,308 cells
+`nmp_rank_eco_a`  SIGNOFF PASS   +19.4 ps   +12.2 ps  21:36 to 22:35; 249
+                  (28 passed)                         added, 0 moved, 232
+                                                      resized, 869 nets
+                                                      rerouted
+`nmp_top`         SIGNOFF OPEN   +36.4 ps   +10.0 ps  22:22 to 23:43; IR
+                  (27 passed,                         2.39%, clock slew
+                  goals open)                         31.3 ps, drc 0
+`nmp_top_eco_a`   SIGNOFF OPEN   +36.4 ps   +10.0 ps  22:35 to 00:00; 8
+                  (28 passed,                         added, 0 moved, 18
+                  goals open)                         nets rerouted, drc 0
+`nmp_top_eco_b`   SIGNOFF OPEN   +36.5 ps   +10.0 ps  23:43 to 01:43; 51
+                  (28 passed,                         added, 0 moved, 148
+                  goals open)                         nets rerouted, drc 0
+================= ============== ========== ========= ========================
+
+Each open item is the throughput goal of `signoff/pending`
+(`gbps_per_lane` 7.9525 against 8.375, 127.24 GB/s at 16 lanes), the
+same at the base and both ECO revisions; nothing else failed. The base's figures
+equal release 1.0's. The lock check of each run says not applicable in the
+clone, which has no lock folder beside it; `signoff lock` in the working
+tree says LOCK PASS.
+
+Own checks: all 31 passed: on the base, scan shift, four-state, SLVT share and
+clock figures at both levels, the M4 check, the pick loop and flat timing;
+on ECO a, the same plus the equivalence checker at both levels
+(EQUIVALENT); on ECO b, the same at the top, the equivalence checker saying
+EQUIVALENT. Flat timing, every mode and corner with 0 failing ends:
+
+========== =============== ===============
+Revision   Setup (SS)      Hold (FF)
+========== =============== ===============
+Base       +18.8 ps        +3.4 ps
+ECO a      +17.9 ps        +10.0 ps
+ECO b      +17.9 ps        +9.9 ps
+========== =============== ===============
+
+`make handoff-all` wrote the views of the three revisions and their lists.
+`make signoff` ended at 01:45 UTC with exit status 2: its script passes
+only on five SIGNOFF PASS verdicts, and the three tops say SIGNOFF OPEN on
+the throughput goal. The machine's used memory peaked at 31.3 GB
+(sampled each minute).
+
+Release 1.0
+-----------
+
+Commit de3c53d, from 15:36 to 20:01 UTC on 2026-12-25, built ECO a's
+partition with every signal wire freed (`runs/eco-a.rst`, last sections).
 An earlier run at commit 643eb57 lost the ECO b top's verdict (see the
 last section); between the two commits only `scripts/signoff.sh` (the
 two-run limit) and documents changed.
 
-Later commits add the held-wire trial of ECO a (`runs/eco-a.rst`), which
-`make signoff` does not run, and pass FLOW_HOME to the layout picture. The
-trial's stop before routing is a new branch of `flow/scripts/eco_apply.tcl`,
-taken only when `ECO_HELD_DEF_OUT` is set, so `make signoff` at a later
-commit redoes ECO a's layout stages from that script; that rerun has not
-been made, and its result is expected, not shown, to be the same.
-
 Builds
-------
+~~~~~~
 
 Every build step passed; from the first synthesis to the last ECO top took
 20 minutes (15:36 to 15:56; layout steps at 8 threads on cores 0 to 7, ECO
@@ -31,7 +95,7 @@ run at 643eb57 (SHA-256 equal), so the layouts of commit 6ac7625 and the
 ECO layouts of commit 7721fc7 rebuild exactly from the committed files.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 ================= ============== ========== ========= ========================
 Configuration     Verdict        Setup (SS) Hold (FF) Other figures
@@ -118,9 +182,10 @@ the base top's run had ended::
     SIGNOFF OPEN nmp_top_eco_b (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
 
 Own checks
-----------
+~~~~~~~~~~
 
-All 39 own checks passed (`build/logs/signoff_state/results`): on the
+All 31 own checks passed (`build/logs/signoff_state/results`; an earlier
+version of this record said 39): on the
 base, scan shift, four-state, SLVT share and clock figures at both levels,
 the M4 check, the pick loop and flat timing; on ECO a, the same plus the
 equivalence checker at both levels (EQUIVALENT); on ECO b, the same at the
@@ -143,14 +208,14 @@ The lock check of each run says not applicable in the clone, which has no
 lock folder beside it; `signoff lock` in the working tree says LOCK PASS.
 
 Hand-off
---------
+~~~~~~~~
 
 `make handoff-all` wrote the 22 files of each revision (GDS, LEF, netlist,
 Liberty and SPEF at SS, TT and FF, and the constraints of both modes, at
 both levels) and their list.
 
 Earlier attempts at this run
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three clean-checkout runs before this one did not give all five verdicts:
 

@@ -75,6 +75,10 @@ only on five SIGNOFF PASS verdicts, and the three tops say SIGNOFF OPEN on
 the throughput goal. The machine's used memory peaked at 31.3 GB
 (sampled each minute).
 
+The continuous integration script (`.ci/run`) on a fresh clone of commit
+851e87f (documents only after 496f621), under an empty environment with
+no HOME, ended `21 passed, 0 failed` in 25 minutes (exit 0).
+
 Release 1.0
 -----------
 

@@ -86,7 +86,7 @@ File                            Contents
                                 to the top signal layer
 `<level>.v`                     Final netlist, with fill, taps and decap
 `<level>_SS.lib`, `_TT.lib`,    Timing view at SS 0.63 V 100 C, TT 0.70 V
-`_FF.lib`                       25 C and FF 0.77 V 25 C
+`_FF.lib`                       25 C and FF 0.77 V 0 C
 `<level>_SS.spef`, `_TT.spef`,  Parasitics that the sign-off command
 `_FF.spef`                      extracts; its rules give the same RC at the
                                 three corners, so the three files are equal
@@ -144,14 +144,15 @@ top's flow assumed: an ideal clock at the pin.
 Power
 -----
 
-The top's supply is a mesh up to M9, fed from bumps 50 um apart per rail,
-with VDD and VSS offset by 25 um. Each column of bumps lands on four 1.8 um
-M9 straps of its rail running north to south; M8 carries 1.5 um straps every 5 um and
-M7 a pair every 5.4 um, which also lands on the partitions' M6 supply pins.
-The bump positions are printed by the floorplan (`Power grid: bump`) and
-are the power sources of the top's sign-off configuration. The static drop budget is 2.5% in the top
-and 0.5% inside a partition, so 3% per rail in all. Macro power for the drop
-analysis is 2 mW per 256x64 SRAM and 1.5 mW per register file.
+The top's supply is a mesh up to M9, fed from bumps 50 um apart per rail, with
+VDD and VSS offset by 25 um. Each column of bumps lands on two 1.8 um M9
+straps of its rail, 7.6 um apart, running north to south; M8 carries 1.5 um
+straps every 5 um and M7 a pair every 5.4 um, which also lands on the
+partitions' M6 supply pins. The bump positions are printed by the floorplan
+(`Power grid: bump`) and are the power sources of the top's sign-off
+configuration. The static drop budget is 2.5% in the top and 0.5% inside a
+partition, so 3% per rail in all. Macro power for the drop analysis is 2 mW
+per 256x64 SRAM and 1.5 mW per register file.
 
 ECO revisions
 -------------

@@ -26,10 +26,11 @@ Port           Dir   Width   Description
 ============== ===== ======= ================================================
 
 `idx_ready` is low while the core is in reset, until a configuration has been
-applied after the core reset, while an apply is pending, and while the staging
-FIFO (256 beats) is full. Slots are taken in order 0 to 3, and beats in
-arrival order. A slot whose valid bit is 0 is empty and all its other bits are
-ignored.
+applied after the core reset, while an apply is pending, and once the staging
+FIFO holds 254 of its 256 beats. Because `idx_ready` is registered, up to two
+beats taken before it falls still enter the FIFO after that. Slots are taken
+in order 0 to 3, and beats in arrival order. A slot whose valid bit is 0 is
+empty and all its other bits are ignored.
 
 Index packet
 ~~~~~~~~~~~~
@@ -156,7 +157,8 @@ tRFC        REFab to any command
 tRL + 1     Last READ to REFab, so that no read data is due once
             `dfi_ctrlupd_req` rises
 refresh     REFab only with all banks precharged. Refresh falls due every
-            tREFI cycles; at most four refreshes are owed at any time
+            tREFI cycles; at most four refreshes are owed at any time.
+            An apply changes tREFI from the next interval
 =========== =================================================================
 
 A READ goes only to a bank whose open row is the row to be read. ACT goes
@@ -165,19 +167,23 @@ BL16 burst takes two core cycles (tCCD_S is at least 2).
 
 Initialisation and updates. After each core reset the engine raises
 `dfi_init_start` and holds it for at least 8 cycles and until it then sees
-`dfi_init_complete` high; it
-issues no command while `dfi_init_complete` is low. In each refresh window the
-engine raises `dfi_ctrlupd_req` in the cycle after REFab and lowers it when
-tRFC ends; it then issues no command until `dfi_ctrlupd_ack` is low. REFab
+`dfi_init_complete` high; it issues no command while `dfi_init_complete` is
+low. In each refresh window the engine raises `dfi_ctrlupd_req` in the cycle
+after REFab and lowers it when tRFC ends, with the tRFC in force when REFab
+was issued; it then issues no command until `dfi_ctrlupd_ack` is low. REFab
 goes out tRL + 1 or more cycles after the last READ, so the request never
 overlaps read data. When the refresh waits for nothing else (no PHY update
 requested or granted, no controller update open, `dfi_init_complete` high),
 REFab is issued in the later of two cycles: tRP after the last PRE or PREab,
-and tRL + 1 after the last READ. When the
-PHY raises `dfi_phyupd_req`, the engine stops issuing commands, waits until
-no read data is outstanding, raises `dfi_phyupd_ack`, holds it while the
-request stays high, and issues commands again once both are low. The PHY must
-have no update in progress when the core reset is asserted.
+and tRL + 1 after the last READ. When the PHY raises `dfi_phyupd_req`, the
+engine stops issuing commands, waits until no read data is outstanding, raises
+`dfi_phyupd_ack`, holds it while the request stays high, and issues commands
+again once both are low. `dfi_init_complete` and `dfi_phyupd_req` pass through
+registers, so a command already picked can still reach the bus. If
+`dfi_init_complete` falls or `dfi_phyupd_req` rises in cycle t, a command can
+still go out in cycles t to t + 3, and none goes out from cycle t + 4 while
+the input stays so. The PHY must have no update in progress when the core
+reset is asserted.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -212,9 +218,9 @@ Port                Dir   Width  Description
 The AXI protection signals are not implemented. A write is taken when both
 its address and its data are valid, in one cycle; one write and one read can
 be outstanding. A read of an unmapped address returns zero, and a write to one
-is ignored; both answer OKAY. While `s_axi_aresetn` is low, and until it has
-been released through its synchronizer, every ready and valid output of the
-port is low.
+is ignored; both answer OKAY. From the edge at which the reset acts, at most
+three `s_axi_aclk` cycles after `s_axi_aresetn` falls, until its release has
+passed the synchronizer, every ready and valid output of the port is low.
 
 Clock, reset and test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +285,11 @@ tRTP       10                         tREFI      2047
 ========== ======= ========== ======= ========== =======
 
 `ERR` bits are set by events and cleared by writing 1. An event in the same
-cycle as the clearing write leaves the bit set.
+cycle as the clearing write leaves the bit set. For `DROPPED`, let H be the
+cycle at whose end the clearing write is taken (`s_axi_awvalid`,
+`s_axi_awready`, `s_axi_wvalid` and `s_axi_wready` high at a rising edge of
+`s_axi_aclk`). A dropped read beat at the DFI pins in cycle H - 4 or later
+leaves the bit set, and one in cycle H - 5 or earlier is cleared.
 
 ============== ================================================================
 `ERR` bit      Event
@@ -290,7 +300,9 @@ cycle as the clearing write leaves the bit set.
 ============== ================================================================
 
 A write to `ROW_LEN` with a value outside 4 to 8 is ignored, and the register
-keeps its value. Timing fields are taken as written; a zero is read as one.
+keeps its value. Timing fields read back as written. The engine uses a zero
+as one, and a value below 2 of tRCD, tRP, tRAS, tRTP, tCCD_S, tCCD_L, tRRD_S
+or tRRD_L as 2.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,18 +336,23 @@ Reset           Minimum      Effect of this reset alone
 `s_axi_aresetn` 8            Registers return to their defaults, a pending
                 `s_axi_aclk` apply is abandoned, and the AXI outputs go idle.
                 cycles       The shadow and all traffic are untouched.
+                             `STATUS` and `RANKk_DROPPED` keep showing the
+                             core's state.
 =============== ============ ==================================================
 
 Both resets are taken through two-stage synchronizers built of plain flops in
 their own clock, so both their assertion and their release act on a clock
-edge, two cycles after the pin. The clock must run during reset.
+edge, two cycles after the pin. The partitions, with their DFI ports and
+the counting of dropped read beats in `RANKk_DROPPED`, follow the core reset
+three cycles later. The clock must run during reset.
 
 After a core reset ends, each partition waits for the longest of tRFC, tRAS
 and tRL of the default timing, drops read data that has no tag, issues PREab
-and, tRP later, REFab, and waits tRFC. The engine takes packets once this is
-done and a configuration has been applied. The DRAM is not refreshed during
-the reset. A core reset of at most 10,000 `clk` cycles keeps the DRAM's
-contents; a longer one needs the DRAM to be initialised again.
+and, tRP later, REFab, and waits tRFC. The engine takes packets once a
+configuration has been applied, and packets taken during the recovery wait in
+staging until it is done. The DRAM is not refreshed during the reset. A core
+reset of at most 10,000 `clk` cycles keeps the DRAM's contents; a longer one
+needs the DRAM to be initialised again.
 
 Partition ports
 ---------------
@@ -436,7 +453,8 @@ of a partition is the pending row of its rank that the engine took first.
 Rows of one rank enter the scheduler in the order in which they arrive, so
 this is also the oldest row in the scheduler's window. A row has started
 once its ACT or one of its READs has been on the bus. Where two pending rows
-have the same bank and row, an ACT counts for the older of the two.
+have the same bank and row, an ACT counts for the older of the two. A READ
+of a burst that two pending rows need may count for either.
 
 Every READ is a row-hit command, since a READ only goes to a bank whose open
 row it reads. The count is kept as follows:
@@ -446,9 +464,11 @@ row it reads. The count is kept as follows:
 - Each command of the oldest pending row (its PRE, its ACT or any of its
   READs, the last included) sets it to 0. The oldest pending row is taken as
   it was before that command.
-- ACT and PRE of other rows, a PRE that closes a bank that no pending row
-  uses, PREab, REFab and cycles without a command leave it unchanged. It
-  also keeps its value while no row is pending.
+- ACT and PRE of other rows, a PRE of a bank that is neither the oldest
+  pending row's nor a started row's (the close of a bank that no row in the
+  window wants, Specification, Scheduler), PREab, REFab and cycles without a
+  command leave it unchanged. It also keeps its value while no row is
+  pending.
 
 Let the count after cycle Y be the count once the command of cycle Y has been
 taken into account. When the count after cycle Y - 3 is 16, the command in
@@ -456,7 +476,8 @@ cycle Y is one of these, or there is none:
 
 - a command of the oldest pending row,
 - a READ of a row that has started,
-- a PRE that closes a bank that no pending row uses,
+- a PRE of a bank that is neither the oldest pending row's nor a started
+  row's,
 - PREab or REFab.
 
 So after the READ that makes the count 16, in cycle P, the next two cycles
@@ -615,8 +636,8 @@ and is not specified.
 
 Tolerance. For a bag of n rows and an element whose terms are
 p_i = weight_i * x_i, let S be the sum of abs(p_i) and E the exact sum of
-the p_i. The result r is correct when no p_i is infinite or NaN, abs(E) is
-below the largest FP32 value, and::
+the p_i. The result r is correct when no p_i is infinite or NaN, S is below
+the largest FP32 value, and::
 
    abs(r - E) <= (n + 3) * 2^-24 * S + (n + 3) * 2^-126
 

@@ -105,9 +105,9 @@ Ingress and staging
 ``idx_ingress`` registers the host stream next to its pins. ``idx_stage``
 keeps one packet slot in each of its four single-port macros. It writes a
 whole host beat across the four macros at one address and, in the other
-cycles, reads four packets at one address into a small register buffer. The
-host stream therefore takes at most one beat every two cycles, two packets a
-cycle, which is four times what the module consumes at 128 elements.
+cycles, reads four packets at one address into a small register buffer.
+Writes take priority, so the host stream can deliver a beat every cycle until
+staging is full.
 
 Dispatch
 ~~~~~~~~
@@ -161,8 +161,9 @@ and an apply can never wait on a bag that itself waits on the apply.
 
 A core reset returns the shadow to the register defaults, which are safe for
 every supported DRAM. Recovery and refresh run with them, and no packet is
-taken until firmware applies a configuration. An AXI reset never touches the
-shadow.
+taken until firmware applies a configuration. An apply during the recovery is
+accepted, and the steps after it use its values. An AXI reset never touches
+the shadow.
 
 Partition units
 ---------------
@@ -258,11 +259,13 @@ therefore recovers before it takes packets:
 
 1. Raise ``dfi_init_start`` and issue nothing until ``dfi_init_complete`` is
    high.
-2. Wait for the longest of tRFC, tRAS and tRL of the default timing, and
-   drop any read data that has no tag. Dropped beats are counted.
+2. Wait for the longest of tRFC, tRAS and tRL of the default timing, from
+   the end of the reset, beside step 1, and drop any read data that has no
+   tag. Dropped beats are counted.
 3. Issue PREab, then REFab tRP later, and wait tRFC.
 4. Raise ``ready_for_packets``. The top takes packets once firmware has
-   applied a configuration.
+   applied a configuration, and packets taken during the recovery wait in
+   staging until this step.
 
 DFI command encoding
 ~~~~~~~~~~~~~~~~~~~~
@@ -625,9 +628,12 @@ Top          2.5%     The module's whole current from the bumps through M8 and
 The partition's grid has M5 straps 0.216 um wide and M6 straps 0.288 um
 wide, a VDD and VSS pair of each every 2.7 um, and its M6 straps are its
 supply pins. The top's grid runs up to M9. The deck allows M9 at most
-2 um wide, so each column of bumps lands on four 1.8 um straps of its rail,
-3.8 um apart and centred on the column, and the columns of VDD and VSS
-alternate every 25 um.
+2 um wide, so each column of bumps lands on two 1.8 um straps of its rail,
+7.6 um apart, with their centres 5.7 um west and 1.9 um east of the column.
+Beside the keep-out at the north edge, from y = 191.75 um up, the VSS
+column at x = 413.46 um has its two straps 1.9 um west and 5.7 um east of
+it instead.
+The columns of VDD and VSS alternate every 25 um.
 
 The top's sources are supply bumps in a 50 um array per rail, VDD and VSS
 offset by 25 um, leaving out the keep-out. Each bump is modelled as its

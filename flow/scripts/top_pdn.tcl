@@ -36,10 +36,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
 
-# Put four M9 straps under each bump column of its rail
-# The deck allows M9 at most 2 um wide, so each 16 um bump lands on four
-# 1.8 um straps 3.8 um apart, centred on the bump, in place of one wide
-# strap.
+# Put M9 straps under each bump column of its rail
+# The deck allows M9 at most 2 um wide, so narrow straps stand in for one
+# wide strap. Four 1.8 um straps 3.8 um apart, centred on the bump, are
+# asked for. The grid tool keeps two of them, 7.6 um apart, the first and
+# the third, or the second and the fourth where the first and third stop
+# short of the keep-out at the north edge. Each 16 um bump lands on two
+# 1.8 um straps.
 set m9_width 1.8
 set m9_step 3.8
 foreach {net column} [list VDD $bump_x VSS [expr {$bump_x + $bump_pitch / 2}]] {

@@ -187,6 +187,35 @@ pick-loop-bad: $(PICK_NEEDS)
 	$(if $(PICK_NEEDS),,$(PICK_FOUND))
 	! $(PICK_RUN) RUN_LOG_NAME_STEM=pick_loop_bad PICK_TIGHTEN=100
 
+# Offset between the rising edges of clk and s_axi_aclk that the paths
+# between the two clocks allow, at the slow and fast corners
+# The sign-off command times the top's slack and the worst path each way
+# is read from the same inputs. The edge of s_axi_aclk may come later than
+# clk's by the smaller of the clk to axi_clk hold slack and the axi_clk to
+# clk setup slack, and earlier by the smaller of the other two.
+OFFSET_CONFIG := nmp_top$(if $(filter base,$(REV)),,_$(REV))
+OFFSET_DIR := build/signoff/offset_$(OFFSET_CONFIG)
+.PHONY: clock-offset
+clock-offset:
+	$(PINNED) signoff run signoff/$(OFFSET_CONFIG).toml --only parasitics,slack -j $(THREADS) --out $(OFFSET_DIR) \
+	  > $(OFFSET_DIR).log 2>&1 || (tail -20 $(OFFSET_DIR).log; exit 1)
+	grep -E "^(PASS|FAIL|ERROR)|^figures" $(OFFSET_DIR).log
+	for corner in SS FF; do \
+	  OFFSET_TIMING=$(CURDIR)/$(OFFSET_DIR)/timing/func/$$corner $(PINNED) $(VIEWER) -no_init -exit \
+	    flow/scripts/clock_offset.tcl > $(OFFSET_DIR)/offset_$$corner.log 2>&1 || { tail -5 $(OFFSET_DIR)/offset_$$corner.log; exit 1; }; \
+	  grep "^clock_offset:" $(OFFSET_DIR)/offset_$$corner.log | sed "s/^clock_offset:/clock-offset: $$corner/"; \
+	done | tee $(OFFSET_DIR)/offset.txt
+	awk '{ slack[$$2 " " $$3 " " $$5] = $$6; read++ } \
+	  END { if (read != 8) { print "clock-offset: " read " of 8 figures read"; exit 1 } \
+	    late = 1e9; early = 1e9; split("SS FF", corners); \
+	    for (i = 1; i <= 2; i++) { c = corners[i]; \
+	      after = slack[c " clk min"] < slack[c " axi_clk max"] ? slack[c " clk min"] : slack[c " axi_clk max"]; \
+	      before = slack[c " clk max"] < slack[c " axi_clk min"] ? slack[c " clk max"] : slack[c " axi_clk min"]; \
+	      printf "clock-offset: %s allows s_axi_aclk %.1f ps after clk and %.1f ps before it\n", c, after, before; \
+	      if (after < late) late = after; if (before < early) early = before }; \
+	    printf "clock-offset: $(OFFSET_CONFIG) allows s_axi_aclk up to %.1f ps after clk and %.1f ps before it\n", late, early; \
+	    if (late < 0 || early < 0) exit 1 }' $(OFFSET_DIR)/offset.txt
+
 # Hand-off views of the base and both ECO revisions (tools/handoff.mk
 # writes one revision: make handoff REV=...)
 .PHONY: handoff-all

@@ -127,6 +127,25 @@ Resets). Each acts two cycles after its pin. A core reset of at most
 10,000 `clk` cycles keeps the DRAM's contents, since the partitions do not
 refresh during it.
 
+The constraints make both clocks ideal at their pins, so the divider must
+keep the rising edge of `s_axi_aclk` close to the rising edge of `clk` that
+it follows. The table gives how far it may lag or lead at the pins. Each
+figure is the smaller of two worst slacks of the paths between the clocks,
+in the sign-off timing of the final layouts at SS and FF, with the 30 ps
+setup and 8 ps hold uncertainty already taken (`make clock-offset`). A lag
+is bounded by the hold of `clk` to `s_axi_aclk` paths and the setup of the
+paths back, a lead by the other two.
+
+========== ============================= ==============================
+Revision   `s_axi_aclk` after `clk`      `s_axi_aclk` before `clk`
+========== ============================= ==============================
+Base       51.9 ps (FF hold, into `ERR`) 75.6 ps (FF hold, into the
+                                         shadow)
+ECO a      51.9 ps, as the base          75.6 ps, as the base
+ECO b      51.4 ps (FF hold, into `ERR`) 25.0 ps (FF hold, into the
+                                         event flag of `NONFINITE`)
+========== ============================= ==============================
+
 Hold `scan_en` and `test_mode` at 0 in functional use. In scan shift both
 are 1 and both clocks run at 10 ns. The 17 chains start at `scan_in[16:0]`
 and end at `scan_out[16:0]`. Chains 0 to 15 pass through the top's `clk`

@@ -58,6 +58,7 @@ release 1.1, top               496f621  sign-off  +36.4    0        +10.0    n/a
 release 1.1, ECO a partition   496f621  sign-off  +19.4    0        +12.2    n/a        0          65.3%, 60,557
 release 1.1, ECO a top         496f621  sign-off  +36.4    0        +10.0    n/a        0          67.6%, 53,230
 release 1.1, ECO b top         496f621  sign-off  +36.5    0        +10.0    n/a        0          67.6%, 53,281
+clock offset, three tops       f3864f0  sign-off  +36.4    0        +10.0    n/a        n/a        n/a
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
 The bench's workload run at commit 91103fc gave 130.45 GB/s between
@@ -95,6 +96,8 @@ Records:
   lost the ECO b top's run for lack of memory).
 - `eco-a.rst` also holds ECO a's earlier layout, which freed every signal
   wire and shipped in release 1.0, and the held-wire route's trial runs.
+- `clock-offset.rst`: how far the edges of `s_axi_aclk` and `clk` may lie
+  apart at the pins, from the sign-off timing of the three tops.
 
 The cap trial's slack is the pick loop's alone (paths from the ready
 registers), with ideal clocks. The settled-window workload gave 127.24 GB/s

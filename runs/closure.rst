@@ -123,4 +123,6 @@ levels, flat timing in both modes at every corner, SLVT share (3.57% and
 7.25%), clock figures, the M4 check with the SRAMs' pins drawn (454,622
 merged shapes, no even width) and the pick loop (+39.1 ps against 20).
 The top's drc ran on 305 of its 1,525 windows, as sign-off samples a die
-of this size.
+of this size. The partition's ran on 48 of its 240 (``signoff run
+signoff/nmp_rank.toml --only drc`` on the same partition layout, rebuilt at
+commit 9370342 on 2026-12-26, drc passed with its 3 items).

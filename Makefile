@@ -125,9 +125,11 @@ signoff:
 
 # The bench on the 8-lane build
 # The sign-off command builds the bench at the default 16 lanes only. The
-# three runs go side by side.
+# runs go side by side, the workload at four seeds, and the workload's rate
+# is then held to the target scaled to 8 lanes.
 LANES8_DIR := build/bench_lanes8
-LANES8_RUNS := workload stream256 small_bags
+LANES8_RUNS := workload:1 workload:2 workload:3 workload:4 stream256:1 small_bags:1
+lanes8_log = $(LANES8_DIR)/$(subst :,_seed,$(1)).log
 .PHONY: bench-lanes8
 bench-lanes8:
 	mkdir -p $(LANES8_DIR)
@@ -135,17 +137,32 @@ bench-lanes8:
 	  tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  $$(python3 -c 'import json; d = json.load(open("designs/nmp_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
 	  > $(LANES8_DIR)/build.log 2>&1 || (tail -20 $(LANES8_DIR)/build.log; exit 1)
-	for run in $(LANES8_RUNS); do \
-	  $(LANES8_DIR)/Vtb_nmp +test=$$run +period_ns=0.952 > $(LANES8_DIR)/$$run.log 2>&1 & \
-	done; wait
-	for run in $(LANES8_RUNS); do \
-	  echo "bench-lanes8: $$run"; \
-	  grep -E "FIGURE" $(LANES8_DIR)/$$run.log; \
-	  if grep -q "BENCH FAIL" $(LANES8_DIR)/$$run.log || ! grep -q "^BENCH PASS" $(LANES8_DIR)/$$run.log; then \
-	    tail -5 $(LANES8_DIR)/$$run.log; exit 1; \
+	$(foreach run,$(LANES8_RUNS),$(LANES8_DIR)/Vtb_nmp +test=$(word 1,$(subst :, ,$(run))) +seed=$(word 2,$(subst :, ,$(run))) \
+	  +period_ns=0.952 > $(call lanes8_log,$(run)) 2>&1 &) wait
+	for log in $(foreach run,$(LANES8_RUNS),$(call lanes8_log,$(run))); do \
+	  echo "bench-lanes8: $$log"; \
+	  grep -E "FIGURE" $$log; \
+	  if grep -q "BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
+	    tail -5 $$log; exit 1; \
 	  fi; \
 	done
 	@echo "bench-lanes8: all runs passed"
+	python3 scripts/lanes8_rate.py $(foreach run,$(filter workload:%,$(LANES8_RUNS)),$(call lanes8_log,$(run)))
+
+# Bad inputs of the 8-lane rate check: the miss without its pending row, a
+# 16-lane log and a log without its rate must each fail
+LANES8_BAD := build/bench_lanes8_bad
+.PHONY: lanes8-rate-bad
+lanes8-rate-bad:
+	@test -f $(call lanes8_log,workload:1) || { echo "lanes8-rate-bad: run make bench-lanes8 first"; exit 1; }
+	mkdir -p $(LANES8_BAD)
+	grep -v '^lanes8:' signoff/pending > $(LANES8_BAD)/pending
+	sed 's/^FIGURE lanes 8$$/FIGURE lanes 16/' $(call lanes8_log,workload:1) > $(LANES8_BAD)/lanes16.log
+	grep -v '^FIGURE module_gbps ' $(call lanes8_log,workload:1) > $(LANES8_BAD)/no_rate.log
+	! python3 scripts/lanes8_rate.py --pending $(LANES8_BAD)/pending $(call lanes8_log,workload:1)
+	! python3 scripts/lanes8_rate.py $(LANES8_BAD)/lanes16.log
+	! python3 scripts/lanes8_rate.py $(LANES8_BAD)/no_rate.log
+	@echo "lanes8-rate-bad: every bad input failed"
 
 # M4 width at the top with the SRAMs' pins drawn
 # It stands in for the top's drc item rule/M4.W.3 (see signoff/pending):

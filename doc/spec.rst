@@ -401,6 +401,7 @@ Figure                     Value            Derivation
 Partition rate, 16 lanes   33.6 GB/s        32 bytes per cycle
 Module rate, 8 lanes       67.2 GB/s        Two cycles a beat
 Target, 16 lanes           134 GB/s         The requirement, scaled with lanes
+Target, 8 lanes            67 GB/s          Half the 16-lane target
 Refresh stall              about 8%         tRP and tRFC once per tREFI of 4,096
                                             cycles (3.9 us)
 Average with refresh       about 123.7 GB/s The peak less the refresh stall
@@ -452,6 +453,18 @@ indices, limited by the drain, which keeps bag IDs busy, and about 29% at 8,
 limited by the result buffer's read port (N / 24 of the module rate below
 24 indices). With a drain that takes no lane cycle the rate would hold
 from 24 indices between refreshes.
+
+At 8 lanes the workload run gives 63.11 to 63.43 GB/s between refreshes at
+seeds 1 to 4 (7.89 to 7.93 a lane), 5.3 to 5.8% short of the 67 GB/s
+target, and ``make bench-lanes8`` holds each seed to it. Two causes cost
+about the same. The drain takes 34 to 59 lane cycles in 2,000 a partition,
+as at 16 lanes. The partial-sum loop holds the lanes for another 39 to 108,
+because the bag and offset separation is counted in cycles (6, three READ
+slots at 16 lanes). At 8 lanes a READ's two beats take four lane cycles, and
+with the return buffer full READs go out at most one in four cycles as tag
+room frees. The separation then lapses after a single READ slot, and two
+READs of one partial-sum word can reach the lanes back to back. The second
+waits two cycles for the first's write-back.
 
 Resets
 ------

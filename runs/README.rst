@@ -58,6 +58,7 @@ release 1.1, top               496f621  sign-off  +36.4    0        +10.0    n/a
 release 1.1, ECO a partition   496f621  sign-off  +19.4    0        +12.2    n/a        0          65.3%, 60,557
 release 1.1, ECO a top         496f621  sign-off  +36.4    0        +10.0    n/a        0          67.6%, 53,230
 release 1.1, ECO b top         496f621  sign-off  +36.5    0        +10.0    n/a        0          67.6%, 53,281
+bench workload, 8 lanes        f3864f0  RTL       n/a      n/a      n/a      n/a        n/a        n/a
 clock offset, three tops       f3864f0  sign-off  +36.4    0        +10.0    n/a        n/a        n/a
 ============================== ======== ========= ======== ======== ======== ========== ========== ===============
 
@@ -96,6 +97,8 @@ Records:
   lost the ECO b top's run for lack of memory).
 - `eco-a.rst` also holds ECO a's earlier layout, which freed every signal
   wire and shipped in release 1.0, and the held-wire route's trial runs.
+- `bench-workload.rst`, section Eight lanes: the 8-lane rate against its
+  target, and what holds it below.
 - `clock-offset.rst`: how far the edges of `s_axi_aclk` and `clk` may lie
   apart at the pins, from the sign-off timing of the three tops.
 

@@ -149,3 +149,57 @@ Seed   Earlier window  Settled window Whole intervals
 
 The probe figures of the third attempt above were taken in the earlier
 window.
+
+Eight lanes
+-----------
+
+The workload run on the 8-lane build (``make bench-lanes8``, RTL of commit
+f3864f0, the layouts' RTL) reads, in the settled window:
+
+====== ================ ================ ======================
+Seed   8 lanes (GB/s)   A lane (GB/s)    Separation in READs
+                                         (scratch, GB/s)
+====== ================ ================ ======================
+1      63.14            7.89             65.33
+2      63.11            7.89             65.75
+3      63.43            7.93             65.51
+4      63.41            7.93             65.55
+====== ================ ================ ======================
+
+The target at 8 lanes is 67.0 GB/s (8.375 a lane), so every seed misses by
+5.3 to 5.8%. A probe of each partition's lane feed over cycles 2,000 to
+4,000, the 2,000 cycles nearest the window, counted the cycles in which no
+part was issued:
+
+=================================== ================== ==================
+Lane cycles lost, of 2,000          8 lanes, seeds 1-4 16 lanes, seeds 1-4
+=================================== ================== ==================
+Drain urgent (the drain takes the   34 to 59           58 to 98
+read port)
+Held for the partial-sum loop       39 to 108          10 to 39
+No beat in the return buffer        0                  0
+=================================== ================== ==================
+
+The loop holds are the larger loss at 8 lanes. The scheduler keeps two
+READs of one bag and burst offset 6 cycles apart, three READ slots at 16
+lanes, where a READ's two beats pass the lanes in two cycles. At 8 lanes
+they take four, the return buffer stays full, and READs leave one in four
+cycles or slower as tag room frees, so the 6 cycles have passed by the next
+READ slot. Two READs of one partial-sum word then reach the lanes back to
+back, and the second beat's first part waits two cycles for the first's
+write-back.
+
+A scratch copy counted the separation in READs instead (one READ between
+at 8 lanes, two at 16, with no expiry) and switched off the bench's two
+checks of the 6-cycle rule. At 8 lanes the holds fell to 0 and the rate
+rose to 65.33 to 65.75 GB/s, still below 67.0, with the drain's 35 to 61
+lane cycles left. At 16 lanes it fell to 106.4 to 108.0 GB/s, since the
+counted rule holds rows that the cycle rule lets go. Both builds then
+stalled for good late in the run (the watchdog found 9 to 31 result rows
+outstanding), which is the deadlock of a lone bag that the model checking
+found for this rule. No RTL change was taken: a separation that follows the
+lane count would need a way out of that deadlock, and the drain would
+still hold the 8-lane rate below the target. The miss is listed in
+``signoff/pending`` as ``lanes8:workload:module_gbps``, and
+``scripts/lanes8_rate.py`` passes it only while that row stands
+(``make lanes8-rate-bad`` shows it failing without the row).

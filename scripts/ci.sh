@@ -73,6 +73,7 @@ mutants_group() {
 rank_function_group() {
   signoff_step rank_function 0-14 signoff/nmp_rank.toml --only lock,design,bench,coverage -j 8
   step bench_lanes8 make bench-lanes8
+  step lanes8_rate_bad make lanes8-rate-bad
 }
 
 top_function_group() {

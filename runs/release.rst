@@ -78,6 +78,9 @@ the throughput goal. The machine's used memory peaked at 31.3 GB
 The continuous integration script (`.ci/run`) on a fresh clone of commit
 851e87f (documents only after 496f621), under an empty environment with
 no HOME, ended `21 passed, 0 failed` in 25 minutes (exit 0).
+On a fresh clone of commit 11f4f02, which adds the 8-lane rate check
+(`lanes8_rate_bad`, 22 steps in all) and changes no layout, the same
+script ended `22 passed, 0 failed` in 23 minutes (exit 0).
 
 Release 1.0
 -----------

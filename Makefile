@@ -149,6 +149,31 @@ bench-lanes8:
 	@echo "bench-lanes8: all runs passed"
 	python3 scripts/lanes8_rate.py $(foreach run,$(filter workload:%,$(LANES8_RUNS)),$(call lanes8_log,$(run)))
 
+# The workload at many seeds and two read latencies, on both lane builds
+# Outside CI. Each build runs the workload at seeds 1 to 48 with the
+# default tRL of 24 and at seeds 1 to 24 with tRL 40, fourteen runs at a
+# time, and scripts/throughput_seeds.py gives each run's rate and the range.
+# With -j 2 the two builds go side by side.
+SEEDS_DIR := build/throughput_seeds
+SEEDS_SOURCES := tb/macros/*.v $(shell python3 -c 'import json; d = json.load(open("designs/nmp_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SEEDS_RUNS := $(foreach lanes,16 8,$(foreach seed,$(shell seq 1 48),$(lanes):24:$(seed)) \
+  $(foreach seed,$(shell seq 1 24),$(lanes):40:$(seed)))
+seeds_log = $(SEEDS_DIR)/lanes$(word 1,$(subst :, ,$(1)))_trl$(word 2,$(subst :, ,$(1)))_seed$(word 3,$(subst :, ,$(1))).log
+$(SEEDS_DIR)/lanes%/Vtb_nmp: $(SEEDS_SOURCES)
+	mkdir -p $(@D)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_nmp -Mdir $(@D) +define+NMP_LANES=$* \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SEEDS_SOURCES) \
+	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+.PHONY: throughput-seeds
+throughput-seeds: $(SEEDS_DIR)/lanes16/Vtb_nmp $(SEEDS_DIR)/lanes8/Vtb_nmp
+	rm -f $(SEEDS_DIR)/*.log
+	printf '%s\n' $(foreach run,$(SEEDS_RUNS),"$(SEEDS_DIR)/lanes$(word 1,$(subst :, ,$(run)))/Vtb_nmp +test=workload \
+	  +trl=$(word 2,$(subst :, ,$(run))) +seed=$(word 3,$(subst :, ,$(run))) +period_ns=0.952 > $(call seeds_log,$(run)) 2>&1") \
+	  | xargs -P 14 -I{} sh -c '{}' || true
+	python3 scripts/throughput_seeds.py --limits signoff/nmp_top.limits.toml $(foreach run,$(SEEDS_RUNS),$(call seeds_log,$(run))) \
+	  > $(SEEDS_DIR)/summary.rst
+	tail -4 $(SEEDS_DIR)/summary.rst
+
 # Bad inputs of the 8-lane rate check: the miss without its pending row, a
 # 16-lane log and a log without its rate must each fail
 LANES8_BAD := build/bench_lanes8_bad

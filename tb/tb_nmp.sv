@@ -938,8 +938,15 @@ module tb_nmp;
   endtask
 
   // Common test steps
-  task automatic configure_ddr5(int row_bursts);
-    apply(ddr5_8400_config(row_bursts));
+  // A read latency other than 0 replaces the default tRL, tRDEN two less
+  task automatic configure_ddr5(int row_bursts, int read_latency = 0);
+    engine_config_t value;
+    value = ddr5_8400_config(row_bursts);
+    if (read_latency != 0) begin
+      value.t_rl = 6'(read_latency);
+      value.t_rden = 6'(read_latency - 2);
+    end
+    apply(value);
     bag_id_limit = row_bursts > 4 ? 8 : 16;
     next_bag_id = 0;
   endtask
@@ -973,6 +980,7 @@ module tb_nmp;
     longint      first;
     longint      last;
     int          index;
+    int          read_latency;
 
     cycle_limit = 30_000;
     read_register(REGISTER_PARAM, parameter_bits);
@@ -981,7 +989,11 @@ module tb_nmp;
     end
     $display("FIGURE lanes %0d", parameter_bits[4:0]);
 
-    configure_ddr5(4);
+    // +trl=N runs the workload at another read latency
+    read_latency = 0;
+    void'($value$plusargs("trl=%d", read_latency));
+    configure_ddr5(4, read_latency);
+    note($sformatf("workload: tRL %0d", active_config.t_rl));
     host_valid_percent = 95;
     host_empty_percent = 5;
     result_ready_percent = 90;

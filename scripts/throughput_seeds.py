@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# Rates of the workload over many seeds, by lane count and read latency
+#
+# Reads the logs of `make throughput-seeds` and writes a reST page: each
+# run's rate between refreshes and over whole refresh intervals, and the
+# range of each build against the top's gbps_per_lane goal times its lanes.
+# A log that did not pass, or that lacks a figure or its tRL line, fails the
+# whole summary, so no run drops silently out of a range.
+
+import argparse
+import re
+import sys
+import tomllib
+
+
+def per_lane_goal(limits):
+    with open(limits, "rb") as stream:
+        for goal in tomllib.load(stream).get("goal", []):
+            if goal.get("figure") == "gbps_per_lane":
+                return float(goal["min"])
+    raise SystemExit(f"throughput-seeds: no gbps_per_lane goal in {limits}")
+
+
+def read_run(log):
+    found = {}
+    read_latency = None
+    passed = False
+    with open(log) as stream:
+        for line in stream:
+            line = line.strip()
+            match = re.match(r"FIGURE (\w+) (\S+)$", line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+            match = re.search(r"workload: tRL (\d+)$", line)
+            if match:
+                read_latency = int(match.group(1))
+            passed = passed or line.startswith("BENCH PASS")
+    if not passed:
+        raise SystemExit(f"throughput-seeds: {log} did not end with BENCH PASS")
+    for name in ("lanes", "module_gbps", "module_gbps_avg"):
+        if name not in found:
+            raise SystemExit(f"throughput-seeds: {log} has no FIGURE {name}")
+    if read_latency is None:
+        raise SystemExit(f"throughput-seeds: {log} gives no tRL")
+    seed = re.search(r"seed(\d+)\.log$", log)
+    if not seed:
+        raise SystemExit(f"throughput-seeds: no seed in the name {log}")
+    return {"log": log, "lanes": int(found["lanes"]), "trl": read_latency, "seed": int(seed.group(1)),
+            "gbps": found["module_gbps"], "average": found["module_gbps_avg"]}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--limits", default="signoff/nmp_top.limits.toml")
+    parser.add_argument("logs", nargs="+")
+    options = parser.parse_args()
+
+    per_lane = per_lane_goal(options.limits)
+    runs = [read_run(log) for log in options.logs]
+    out = sys.stdout
+    out.write("Workload rate over seeds and read latencies\n")
+    out.write("===========================================\n\n")
+    out.write("Written by scripts/throughput_seeds.py from the logs of\n")
+    out.write("``make throughput-seeds``. Rates in GB/s across the module: between\n")
+    out.write("refreshes in the settled window, and over whole refresh intervals.\n\n")
+
+    for lanes in sorted({run["lanes"] for run in runs}, reverse=True):
+        goal = per_lane * lanes
+        chosen = sorted((run for run in runs if run["lanes"] == lanes), key=lambda r: (r["trl"], r["seed"]))
+        title = f"{lanes} lanes, goal {goal:.1f} GB/s"
+        out.write(f"{title}\n{'-' * len(title)}\n\n")
+        out.write("==== ==== ================ ===============\n")
+        out.write("tRL  Seed Between refreshes Whole intervals\n")
+        out.write("==== ==== ================ ===============\n")
+        for run in chosen:
+            out.write(f"{run['trl']:<4} {run['seed']:<4} {run['gbps']:<16.2f} {run['average']:.2f}\n")
+        out.write("==== ==== ================ ===============\n\n")
+        for read_latency in sorted({run["trl"] for run in chosen}):
+            rates = [run["gbps"] for run in chosen if run["trl"] == read_latency]
+            out.write(f"- tRL {read_latency}, {len(rates)} seeds: {min(rates):.2f} to {max(rates):.2f} GB/s\n")
+        rates = [run["gbps"] for run in chosen]
+        below = sum(rate < goal for rate in rates)
+        out.write(f"- All {len(rates)} runs: {min(rates):.2f} to {max(rates):.2f} GB/s "
+                  f"({min(rates) / lanes:.2f} to {max(rates) / lanes:.2f} a lane), "
+                  f"{100 * (1 - max(rates) / goal):.1f} to {100 * (1 - min(rates) / goal):.1f}% short of "
+                  f"the goal; {below} of {len(rates)} below it\n\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

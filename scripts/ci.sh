@@ -74,6 +74,7 @@ rank_function_group() {
   signoff_step rank_function 0-14 signoff/nmp_rank.toml --only lock,design,bench,coverage -j 8
   step bench_lanes8 make bench-lanes8
   step lanes8_rate_bad make lanes8-rate-bad
+  step throughput_seeds_bad make throughput-seeds-bad
 }
 
 top_function_group() {

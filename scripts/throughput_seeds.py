@@ -52,38 +52,52 @@ def read_run(log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limits", default="signoff/nmp_top.limits.toml")
+    parser.add_argument("--table", help="CSV file for every run's rates")
     parser.add_argument("logs", nargs="+")
     options = parser.parse_args()
 
     per_lane = per_lane_goal(options.limits)
     runs = [read_run(log) for log in options.logs]
+    if options.table:
+        with open(options.table, "w") as stream:
+            stream.write("# Written by scripts/throughput_seeds.py from the logs of make throughput-seeds\n")
+            stream.write("lanes,trl,seed,between_refreshes_gbps,whole_intervals_gbps\n")
+            for run in sorted(runs, key=lambda r: (-r["lanes"], r["trl"], r["seed"])):
+                stream.write(f"{run['lanes']},{run['trl']},{run['seed']},{run['gbps']:.2f},{run['average']:.2f}\n")
+
     out = sys.stdout
     out.write("Workload rate over seeds and read latencies\n")
     out.write("===========================================\n\n")
     out.write("Written by scripts/throughput_seeds.py from the logs of\n")
-    out.write("``make throughput-seeds``. Rates in GB/s across the module: between\n")
-    out.write("refreshes in the settled window, and over whole refresh intervals.\n\n")
+    out.write("``make throughput-seeds``. Rates in GB/s across the module, between\n")
+    out.write("refreshes in the settled window and over whole refresh intervals.\n\n")
 
     for lanes in sorted({run["lanes"] for run in runs}, reverse=True):
         goal = per_lane * lanes
-        chosen = sorted((run for run in runs if run["lanes"] == lanes), key=lambda r: (r["trl"], r["seed"]))
+        chosen = [run for run in runs if run["lanes"] == lanes]
         title = f"{lanes} lanes, goal {goal:.1f} GB/s"
         out.write(f"{title}\n{'-' * len(title)}\n\n")
-        out.write("==== ==== ================ ===============\n")
-        out.write("tRL  Seed Between refreshes Whole intervals\n")
-        out.write("==== ==== ================ ===============\n")
-        for run in chosen:
-            out.write(f"{run['trl']:<4} {run['seed']:<4} {run['gbps']:<16.2f} {run['average']:.2f}\n")
-        out.write("==== ==== ================ ===============\n\n")
-        for read_latency in sorted({run["trl"] for run in chosen}):
-            rates = [run["gbps"] for run in chosen if run["trl"] == read_latency]
-            out.write(f"- tRL {read_latency}, {len(rates)} seeds: {min(rates):.2f} to {max(rates):.2f} GB/s\n")
+        rule = "====== ====== ================== ======= ==================\n"
+        out.write(rule)
+        out.write("tRL    Seeds  Between refreshes  Mean    Whole intervals\n")
+        out.write(rule)
+        groups = [(str(trl), [run for run in chosen if run["trl"] == trl]) for trl in sorted({r["trl"] for r in chosen})]
+        groups.append(("All", chosen))
+        for name, group in groups:
+            rates = [run["gbps"] for run in group]
+            averages = [run["average"] for run in group]
+            out.write(f"{name:<6} {len(group):<6} {min(rates):6.2f} to {max(rates):6.2f}   "
+                      f"{sum(rates) / len(rates):6.2f}  {min(averages):6.2f} to {max(averages):6.2f}\n")
+        out.write(rule + "\n")
         rates = [run["gbps"] for run in chosen]
         below = sum(rate < goal for rate in rates)
-        out.write(f"- All {len(rates)} runs: {min(rates):.2f} to {max(rates):.2f} GB/s "
+        out.write(f"All {len(rates)} runs: {min(rates):.2f} to {max(rates):.2f} GB/s "
                   f"({min(rates) / lanes:.2f} to {max(rates) / lanes:.2f} a lane), "
                   f"{100 * (1 - max(rates) / goal):.1f} to {100 * (1 - min(rates) / goal):.1f}% short of "
-                  f"the goal; {below} of {len(rates)} below it\n\n")
+                  f"the goal; {below} of {len(rates)} below it. Lowest five:\n\n")
+        for run in sorted(chosen, key=lambda r: r["gbps"])[:5]:
+            out.write(f"- {run['gbps']:.2f} GB/s at tRL {run['trl']}, seed {run['seed']}\n")
+        out.write("\n")
     return 0
 
 

@@ -440,31 +440,33 @@ bound, at 144 indices. The lane cycles that the drain takes cost up to 4/N of
 the rate for bags of N indices spread evenly, 6.25% at the workload's 64
 indices, which is more than the target leaves.
 
-Measured. The workload run gives 127.24 GB/s between refreshes in the
-settled window, 5.0% short of the target (127.24 to 128.10 GB/s at seeds 1
-to 4), and 117.24 GB/s over whole refresh intervals. At full lane
-load most read-free cycles of the partial-sum memory come before a
+Measured. Over 300 workload runs, seeds 1 to 200 with tRL 24 and 1 to 100
+with tRL 40, the rate between refreshes in the settled window is 126.35 to
+128.61 GB/s, 4.0 to 5.7% short of the target, and 115.74 to 118.02 GB/s over
+whole refresh intervals (``make throughput-seeds``). tRL 40 gives the same
+spread as tRL 24. The sign-off command's workload run reads 127.24 GB/s. At
+full lane load most read-free cycles of the partial-sum memory come before a
 partition reports the bag finished, so neither a longer drain wait nor an
-earlier pull recovers them, and a change that captures each word's final
-sum at stage 5 was probed but not built (Runs, bench-workload). The module
-rate therefore does not hold from 24 indices in this design. Over steady
-windows the small_bags run reaches about 63% of the module rate at 24
-indices, limited by the drain, which keeps bag IDs busy, and about 29% at 8,
-limited by the result buffer's read port (N / 24 of the module rate below
-24 indices). With a drain that takes no lane cycle the rate would hold
-from 24 indices between refreshes.
+earlier pull recovers them, and a change that captures each word's final sum
+at stage 5 was probed but not built (Runs, bench-workload). The module rate
+therefore does not hold from 24 indices in this design. Over steady windows
+the small_bags run reaches about 63% of the module rate at 24 indices,
+limited by the drain, which keeps bag IDs busy, and about 29% at 8, limited
+by the result buffer's read port (N / 24 of the module rate below 24
+indices). With a drain that takes no lane cycle the rate would hold from 24
+indices between refreshes.
 
-At 8 lanes the workload run gives 63.11 to 63.43 GB/s between refreshes at
-seeds 1 to 4 (7.89 to 7.93 a lane), 5.3 to 5.8% short of the 67 GB/s
-target, and ``make bench-lanes8`` holds each seed to it. Two causes cost
-about the same. The drain takes 34 to 59 lane cycles in 2,000 a partition,
-as at 16 lanes. The partial-sum loop holds the lanes for another 39 to 108,
-because the bag and offset separation is counted in cycles (6, three READ
-slots at 16 lanes). At 8 lanes a READ's two beats take four lane cycles, and
-with the return buffer full READs go out at most one in four cycles as tag
-room frees. The separation then lapses after a single READ slot, and two
-READs of one partial-sum word can reach the lanes back to back. The second
-waits two cycles for the first's write-back.
+At 8 lanes the same 300 runs give 62.30 to 63.97 GB/s between refreshes
+(7.79 to 8.00 a lane), 4.5 to 7.0% short of the 67 GB/s target, and
+``make bench-lanes8`` holds seeds 1 to 4 to it. Two causes cost about the
+same. In a probe at seeds 1 to 4, the drain takes 34 to 59 lane cycles in
+2,000 a partition, as at 16 lanes, and the partial-sum loop holds the lanes
+for another 39 to 108, because the bag and offset separation is counted in
+cycles (6, three READ slots at 16 lanes). At 8 lanes a READ's two beats take
+four lane cycles, and with the return buffer full READs go out at most one in
+four cycles as tag room frees. The separation then lapses after a single READ
+slot, and two READs of one partial-sum word can reach the lanes back to back.
+The second waits two cycles for the first's write-back.
 
 Resets
 ------

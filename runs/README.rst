@@ -101,9 +101,13 @@ Records:
   target, and what holds it below.
 - `clock-offset.rst`: how far the edges of `s_axi_aclk` and `clk` may lie
   apart at the pins, from the sign-off timing of the three tops.
+- `throughput-seeds.rst` and `throughput-seeds.csv`: the workload's rate
+  over 300 runs a lane build (seeds and read latencies), written by
+  `scripts/throughput_seeds.py`; `bench-workload.rst`, section Seeds and
+  read latencies, records the run.
 
 The cap trial's slack is the pick loop's alone (paths from the ready
-registers), with ideal clocks. The settled-window workload gave 127.24 GB/s
+registers), with ideal clocks. The settled-window workload gave 127.24 GB/s at seed 1
 (``bench-workload.rst``).
 
 `eco_a_cells.png` and `eco_b_cells.png` show each ECO's patch cells in red

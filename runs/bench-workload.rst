@@ -203,3 +203,36 @@ still hold the 8-lane rate below the target. The miss is listed in
 ``signoff/pending`` as ``lanes8:workload:module_gbps``, and
 ``scripts/lanes8_rate.py`` passes it only while that row stands
 (``make lanes8-rate-bad`` shows it failing without the row).
+
+Seeds and read latencies
+------------------------
+
+``make throughput-seeds`` at commit c4b398e (the layouts' RTL) ran the
+workload at seeds 1 to 200 with tRL 24 and at seeds 1 to 100 with tRL 40
+(tRDEN two less) on the 16-lane and the 8-lane builds, 600 runs, fourteen at
+a time, in 1 minute 38 seconds once the builds stood. All 600 ended with
+``BENCH PASS``. ``runs/throughput-seeds.rst`` holds the ranges, means and
+lowest runs, and ``runs/throughput-seeds.csv`` every run's rates, both
+written by ``scripts/throughput_seeds.py``:
+
+=========== ========================= ======================= ==============
+Build       Between refreshes (GB/s)  Whole intervals (GB/s)  Short of goal
+=========== ========================= ======================= ==============
+16 lanes    126.35 to 128.61          115.74 to 118.02        4.0 to 5.7%
+8 lanes     62.30 to 63.97            58.44 to 59.67          4.5 to 7.0%
+=========== ========================= ======================= ==============
+
+Every run is below its goal. tRL 40 spreads as tRL 24 does (16 lanes:
+126.62 to 128.61 against 126.35 to 128.54; 8 lanes: 62.62 to 63.90
+against 62.30 to 63.97). Its whole-interval mean is 0.8 to 1.0% lower
+(116.32 against 117.44 GB/s at 16 lanes, 58.84 against 59.32 at 8), about
+the 0.8% that 16 more cycles on each side of a refresh would cost in 4,096,
+since the last data before a refresh and the first after it come 16 cycles
+later (reasoned, not probed). At tRL
+24, seeds 1 to 4 give the figures recorded above (127.24, 127.87, 128.10
+and 127.87 GB/s at 16 lanes; 63.14, 63.11, 63.43 and 63.41 at 8), so four
+seeds sampled only the upper part of the spread. Without ``+trl`` the
+workload is unchanged, so the sign-off command's run still reads 127.24.
+``make throughput-seeds-bad`` shows the summary script stopping on a log
+without ``BENCH PASS``, without its tRL line and without the
+whole-interval figure.

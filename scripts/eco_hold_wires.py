@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the base's wires around an ECO, for a router that routes only the patch
 
-A trial of routing an ECO with every untouched wire kept. The router moves
+Routes an ECO with every untouched wire kept (ECO a's partition). The router moves
 the wires of nets next to the ones it routes, whatever their wire type, so
 this script makes each untouched net special, with its base wiring as
 special wires, which the router takes as fixed. The patch's nets (those

@@ -1,4 +1,4 @@
-# Route an ECO's nets between held wires (a trial)
+# Route an ECO's nets between held wires
 #
 # Reads the DEF that scripts/eco_hold_wires.py writes, in which every
 # untouched net is special with the base's wiring, routes the nets left

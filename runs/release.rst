@@ -81,6 +81,11 @@ no HOME, ended `21 passed, 0 failed` in 25 minutes (exit 0).
 On a fresh clone of commit 11f4f02, which adds the 8-lane rate check
 (`lanes8_rate_bad`, 22 steps in all) and changes no layout, the same
 script ended `22 passed, 0 failed` in 23 minutes (exit 0).
+On a fresh clone of commit a6d1e2e, which adds the seeds summary's
+bad-input target (`throughput_seeds_bad`, 23 steps in all) and changes no
+layout (the ECO a partition's route, redone for a comment change, gave the
+same final DEF), the same script ended `23 passed, 0 failed` in 26 minutes
+(exit 0).
 
 Release 1.0
 -----------

@@ -150,14 +150,15 @@ bench-lanes8:
 	python3 scripts/lanes8_rate.py $(foreach run,$(filter workload:%,$(LANES8_RUNS)),$(call lanes8_log,$(run)))
 
 # The workload at many seeds and two read latencies, on both lane builds
-# Outside CI. Each build runs the workload at seeds 1 to 200 with the
+# Outside CI. Each build runs the workload at seeds 1 to 1,200 with the
 # default tRL of 24 and at seeds 1 to 100 with tRL 40, fourteen runs at a
 # time (about two seconds each), and scripts/throughput_seeds.py gives the
-# range, mean and lowest runs, and every run's rates in runs.csv.
+# range, mean, lowest runs and the range that the documents state, and
+# every run's rates in runs.csv.
 # With -j 2 the two builds go side by side.
 SEEDS_DIR := build/throughput_seeds
 SEEDS_SOURCES := tb/macros/*.v $(shell python3 -c 'import json; d = json.load(open("designs/nmp_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-SEEDS_RUNS := $(foreach lanes,16 8,$(foreach seed,$(shell seq 1 200),$(lanes):24:$(seed)) \
+SEEDS_RUNS := $(foreach lanes,16 8,$(foreach seed,$(shell seq 1 1200),$(lanes):24:$(seed)) \
   $(foreach seed,$(shell seq 1 100),$(lanes):40:$(seed)))
 seeds_log = $(SEEDS_DIR)/lanes$(word 1,$(subst :, ,$(1)))_trl$(word 2,$(subst :, ,$(1)))_seed$(word 3,$(subst :, ,$(1))).log
 $(SEEDS_DIR)/lanes%/Vtb_nmp: $(SEEDS_SOURCES)
@@ -176,20 +177,27 @@ throughput-seeds: $(SEEDS_DIR)/lanes16/Vtb_nmp $(SEEDS_DIR)/lanes8/Vtb_nmp
 	cat $(SEEDS_DIR)/summary.rst
 
 # Bad inputs of the seeds summary: a log without BENCH PASS, one without its
-# tRL line and one without the whole-interval figure must each stop it. It
-# reads a log of make bench-lanes8, which runs first in CI.
+# tRL line, one without the whole-interval figure, and a single run, which
+# has no spread to state, must each stop it. It reads the workload logs of
+# make bench-lanes8, which runs first in CI.
 SEEDS_BAD := build/throughput_seeds_bad
 .PHONY: throughput-seeds-bad
 throughput-seeds-bad:
 	@test -f $(call lanes8_log,workload:1) || { echo "throughput-seeds-bad: run make bench-lanes8 first"; exit 1; }
 	mkdir -p $(SEEDS_BAD)
-	python3 scripts/throughput_seeds.py $(call lanes8_log,workload:1) > $(SEEDS_BAD)/good.rst
+	python3 scripts/throughput_seeds.py $(foreach run,$(filter workload:%,$(LANES8_RUNS)),$(call lanes8_log,$(run))) \
+	  > $(SEEDS_BAD)/good.rst
+	cp $(call lanes8_log,workload:1) $(SEEDS_BAD)/alone_seed1.log
 	grep -v '^BENCH PASS' $(call lanes8_log,workload:1) > $(SEEDS_BAD)/no_pass_seed1.log
 	grep -v 'workload: tRL' $(call lanes8_log,workload:1) > $(SEEDS_BAD)/no_trl_seed1.log
 	grep -v '^FIGURE module_gbps_avg ' $(call lanes8_log,workload:1) > $(SEEDS_BAD)/no_average_seed1.log
-	for log in no_pass no_trl no_average; do \
-	  ! python3 scripts/throughput_seeds.py $(SEEDS_BAD)/$${log}_seed1.log > /dev/null || \
+	for case in 'no_pass:did not end with BENCH PASS' 'no_trl:gives no tRL' \
+	    'no_average:has no FIGURE module_gbps_avg' 'alone:no spread to state'; do \
+	  log=$${case%%:*}; reason=$${case#*:}; \
+	  ! python3 scripts/throughput_seeds.py $(SEEDS_BAD)/$${log}_seed1.log > /dev/null 2> $(SEEDS_BAD)/$$log.err || \
 	    { echo "throughput-seeds-bad: $$log passed"; exit 1; }; \
+	  grep -q "$$reason" $(SEEDS_BAD)/$$log.err || \
+	    { echo "throughput-seeds-bad: $$log failed for another reason:"; cat $(SEEDS_BAD)/$$log.err; exit 1; }; \
 	done
 	@echo "throughput-seeds-bad: every bad input failed"
 

@@ -6,9 +6,17 @@
 # range of each build against the top's gbps_per_lane goal times its lanes.
 # A log that did not pass, or that lacks a figure or its tRL line, fails the
 # whole summary, so no run drops silently out of a range.
+#
+# The lowest and highest run of a sample are not bounds that every seed
+# keeps, so the page also gives the range that the documents state: in whole
+# GB/s, rounded outward from the lowest and highest run and from five
+# standard deviations on either side of each read latency's mean. A read
+# latency with fewer than two runs has no spread and fails the summary.
 
 import argparse
+import math
 import re
+import statistics
 import sys
 import tomllib
 
@@ -47,6 +55,24 @@ def read_run(log):
         raise SystemExit(f"throughput-seeds: no seed in the name {log}")
     return {"log": log, "lanes": int(found["lanes"]), "trl": read_latency, "seed": int(seed.group(1)),
             "gbps": found["module_gbps"], "average": found["module_gbps_avg"]}
+
+
+SPREAD = 5.0
+
+
+def stated_range(groups, key):
+    """Whole-GB/s bounds around every run and five deviations of each group."""
+    low = min(run[key] for _, group in groups for run in group)
+    high = max(run[key] for _, group in groups for run in group)
+    for name, group in groups:
+        values = [run[key] for run in group]
+        if len(values) < 2:
+            raise SystemExit(f"throughput-seeds: tRL {name} has {len(values)} run, no spread to state")
+        mean = statistics.mean(values)
+        deviation = statistics.stdev(values)
+        low = min(low, mean - SPREAD * deviation)
+        high = max(high, mean + SPREAD * deviation)
+    return math.floor(low), math.ceil(high)
 
 
 def main():
@@ -98,6 +124,13 @@ def main():
         for run in sorted(chosen, key=lambda r: r["gbps"])[:5]:
             out.write(f"- {run['gbps']:.2f} GB/s at tRL {run['trl']}, seed {run['seed']}\n")
         out.write("\n")
+        low, high = stated_range(groups[:-1], "gbps")
+        low_average, high_average = stated_range(groups[:-1], "average")
+        out.write(f"Stated range: {low} to {high} GB/s between refreshes ({low / lanes:.2f} to "
+                  f"{high / lanes:.2f} a lane, {100 * (1 - high / goal):.1f} to {100 * (1 - low / goal):.1f}% "
+                  f"short of the goal) and {low_average} to {high_average} GB/s over whole intervals, "
+                  f"in whole GB/s around every run and {SPREAD:.0f} standard deviations either side of "
+                  f"each tRL's mean.\n\n")
     return 0
 
 

@@ -440,11 +440,16 @@ bound, at 144 indices. The lane cycles that the drain takes cost up to 4/N of
 the rate for bags of N indices spread evenly, 6.25% at the workload's 64
 indices, which is more than the target leaves.
 
-Measured. Over 300 workload runs, seeds 1 to 200 with tRL 24 and 1 to 100
-with tRL 40, the rate between refreshes in the settled window is 126.35 to
-128.61 GB/s, 4.0 to 5.7% short of the target, and 115.74 to 118.02 GB/s over
-whole refresh intervals (``make throughput-seeds``). tRL 40 gives the same
-spread as tRL 24. The sign-off command's workload run reads 127.24 GB/s. At
+Measured. With the workload's host and result handshake (see Verification),
+the rate between refreshes in the settled window is 125 to 130 GB/s, 3.0 to
+6.7% short of the target, and 115 to 119 GB/s over whole refresh intervals.
+These are whole GB/s around every run of ``make throughput-seeds`` (seeds 1
+to 1,200 with tRL 24 and 1 to 100 with tRL 40) and five standard deviations
+either side of each read latency's mean, so that a further run is expected
+within them. The runs' own extremes are in the run record (Runs,
+throughput-seeds). tRL 40 gives the same spread as tRL 24. Another handshake
+that the Interface allows gives another spread, which these figures do not
+state. The sign-off command's workload run reads 127.24 GB/s. At
 full lane load most read-free cycles of the partial-sum memory come before a
 partition reports the bag finished, so neither a longer drain wait nor an
 earlier pull recovers them, and a change that captures each word's final sum
@@ -456,9 +461,9 @@ by the result buffer's read port (N / 24 of the module rate below 24
 indices). With a drain that takes no lane cycle the rate would hold from 24
 indices between refreshes.
 
-At 8 lanes the same 300 runs give 62.30 to 63.97 GB/s between refreshes
-(7.79 to 8.00 a lane), 4.5 to 7.0% short of the 67 GB/s target, and
-``make bench-lanes8`` holds seeds 1 to 4 to it. Two causes cost about the
+At 8 lanes the same runs, stated the same way, give 61 to 65 GB/s between
+refreshes (7.62 to 8.12 a lane), 3.0 to 9.0% short of the 67 GB/s target,
+and ``make bench-lanes8`` holds seeds 1 to 4 to it. Two causes cost about the
 same. In a probe at seeds 1 to 4, the drain takes 34 to 59 lane cycles in
 2,000 a partition, as at 16 lanes, and the partial-sum loop holds the lanes
 for another 39 to 108, because the bag and offset separation is counted in
@@ -724,7 +729,10 @@ runs:
 Run            Case
 ============== ============================================================
 workload       64-index bags of 128-element rows spread over ranks, bank
-               groups and banks. Prints ``FIGURE lanes``,
+               groups and banks. The host offers a beat in 95% of cycles
+               with 5% of its index slots empty, ``res_ready`` is high in
+               90% of cycles, and each index's rank is drawn at random;
+               the rate depends on this handshake. Prints ``FIGURE lanes``,
                ``FIGURE module_gbps`` over 2,000 settled cycles between two
                refreshes (see Throughput) and ``FIGURE module_gbps_avg``
                over at least two whole refresh intervals

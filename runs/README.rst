@@ -102,7 +102,8 @@ Records:
 - `clock-offset.rst`: how far the edges of `s_axi_aclk` and `clk` may lie
   apart at the pins, from the sign-off timing of the three tops.
 - `throughput-seeds.rst` and `throughput-seeds.csv`: the workload's rate
-  over 300 runs a lane build (seeds and read latencies), written by
+  over 1,300 runs a lane build (seeds and read latencies), with the range
+  that the documents state, written by
   `scripts/throughput_seeds.py`; `bench-workload.rst`, section Seeds and
   read latencies, records the run.
 

@@ -207,32 +207,49 @@ still hold the 8-lane rate below the target. The miss is listed in
 Seeds and read latencies
 ------------------------
 
-``make throughput-seeds`` at commit c4b398e (the layouts' RTL) ran the
-workload at seeds 1 to 200 with tRL 24 and at seeds 1 to 100 with tRL 40
-(tRDEN two less) on the 16-lane and the 8-lane builds, 600 runs, fourteen at
-a time, in 1 minute 38 seconds once the builds stood. All 600 ended with
-``BENCH PASS``. ``runs/throughput-seeds.rst`` holds the ranges, means and
-lowest runs, and ``runs/throughput-seeds.csv`` every run's rates, both
+``make throughput-seeds`` at commit f04a47f, whose RTL and bench are those
+of the layouts (commit c4b398e), ran the workload at seeds 1 to 1,200 with
+tRL 24 and at seeds 1 to 100 with tRL 40 (tRDEN two less) on the 16-lane and
+the 8-lane builds, 2,600 runs, fourteen at a time, in about six minutes once
+the builds stood. All 2,600 ended with ``BENCH PASS``.
+``runs/throughput-seeds.rst`` holds the ranges, means, lowest runs and
+stated ranges, and ``runs/throughput-seeds.csv`` every run's rates, both
 written by ``scripts/throughput_seeds.py``:
 
 =========== ========================= ======================= ==============
 Build       Between refreshes (GB/s)  Whole intervals (GB/s)  Short of goal
 =========== ========================= ======================= ==============
-16 lanes    126.35 to 128.61          115.74 to 118.02        4.0 to 5.7%
-8 lanes     62.30 to 63.97            58.44 to 59.67          4.5 to 7.0%
+16 lanes    126.24 to 129.03          115.74 to 118.02        3.7 to 5.8%
+8 lanes     62.30 to 64.05            58.44 to 59.71          4.4 to 7.0%
 =========== ========================= ======================= ==============
 
+The first 300 runs a build (seeds 1 to 200 with tRL 24, 1 to 100 with tRL
+40) repeat the rates of the earlier run of the target at commit c4b398e
+run for run, and the further seeds 201 to 1,200 both extend the ranges
+(16 lanes: 126.24 at seed 980 and 129.03; 8 lanes: 64.05) and fall near
+their earlier lows (8 lanes: 62.37 at seed 373). The extremes of a sample
+are therefore not bounds that every seed keeps. The documents state the
+rates in whole GB/s around every run and five standard deviations either
+side of each read latency's mean (standard deviation 0.45 GB/s at 16 lanes
+and 0.28 at 8, tRL 24): 125 to 130 GB/s between refreshes and 115 to 119
+over whole intervals at 16 lanes, 61 to 65 and 58 to 60 at 8 lanes. These
+hold for the workload's handshake (the host offers a beat in 95% of cycles
+with 5% of its index slots empty, ``res_ready`` is high in 90% of cycles,
+each index's rank is drawn at random). A host that offers a beat in every
+cycle with ``res_ready`` always high and bags spread evenly over the ranks
+is not run here; its rates are not recorded.
+
 Every run is below its goal. tRL 40 spreads as tRL 24 does (16 lanes:
-126.62 to 128.61 against 126.35 to 128.54; 8 lanes: 62.62 to 63.90
-against 62.30 to 63.97). Its whole-interval mean is 0.8 to 1.0% lower
-(116.32 against 117.44 GB/s at 16 lanes, 58.84 against 59.32 at 8), about
+126.62 to 128.61 against 126.24 to 129.03; 8 lanes: 62.62 to 63.90
+against 62.30 to 64.05). Its whole-interval mean is 0.8 to 0.9% lower
+(116.32 against 117.42 GB/s at 16 lanes, 58.84 against 59.31 at 8), about
 the 0.8% that 16 more cycles on each side of a refresh would cost in 4,096,
 since the last data before a refresh and the first after it come 16 cycles
-later (reasoned, not probed). At tRL
-24, seeds 1 to 4 give the figures recorded above (127.24, 127.87, 128.10
-and 127.87 GB/s at 16 lanes; 63.14, 63.11, 63.43 and 63.41 at 8), so four
-seeds sampled only the upper part of the spread. Without ``+trl`` the
-workload is unchanged, so the sign-off command's run still reads 127.24.
-``make throughput-seeds-bad`` shows the summary script stopping on a log
-without ``BENCH PASS``, without its tRL line and without the
-whole-interval figure.
+later (reasoned, not probed). At tRL 24, seeds 1 to 4 give the figures
+recorded above (127.24, 127.87, 128.10 and 127.87 GB/s at 16 lanes; 63.14,
+63.11, 63.43 and 63.41 at 8), so four seeds sampled only the upper part of
+the spread. Without ``+trl`` the workload is unchanged, so the sign-off
+command's run still reads 127.24. ``make throughput-seeds-bad`` shows the
+summary script stopping, each time with its own message, on a log without
+``BENCH PASS``, one without its tRL line, one without the whole-interval
+figure, and a single run, which has no spread from which to state a range.

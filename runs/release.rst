@@ -86,6 +86,10 @@ bad-input target (`throughput_seeds_bad`, 23 steps in all) and changes no
 layout (the ECO a partition's route, redone for a comment change, gave the
 same final DEF), the same script ended `23 passed, 0 failed` in 26 minutes
 (exit 0).
+On a fresh clone of commit aafbebc, which adds a single run to the seeds
+summary's bad inputs, states the throughput ranges in whole GB/s and
+changes no RTL or layout, the same script ended `23 passed, 0 failed` in
+25 minutes (exit 0).
 
 Release 1.0
 -----------
